@@ -6,7 +6,7 @@ that a core may hold in its TLB, which of the 64 cores hold it. An
 invalidation by address is then multicast only to those cores. This document
 gives everything that is seen at the ports and registers of ``tsd_top`` and of
 the hardened slice ``tsd_slice``. The testbench and the reference model are
-written from it. Sizes and their derivation are in the plan (``doc/plan.rst``).
+written from it. Sizes and their derivation are in the plan.
 
 Conventions
 -----------
@@ -107,12 +107,12 @@ Top-level ports
      - in
      - both
      - scan shift enable; held low in ``func``
-   * - ``scan_in[68:0]``, ``scan_out[68:0]``
+   * - ``scan_in[72:0]``, ``scan_out[72:0]``
      - in, out
      - both
      - scan chains; chains 0 to 63 run through the slices (eight per slice,
-       slice ``k`` owns chains ``8k`` to ``8k+7``), 64 to 67 through the
-       top's core domain and 68 through the fabric domain. The RTL ties
+       slice ``k`` owns chains ``8k`` to ``8k+7``), 64 to 71 through the
+       top's core domain and 72 through the fabric domain. The RTL ties
        ``scan_out`` low; the chains are stitched in the layout.
 
 Slice ports
@@ -284,7 +284,7 @@ Multicast word
      - pending entry 0 to 23, or tracker entry 24 to 31
    * - ``[80:78]``
      - slice
-     - slice number; zero for tracker entries
+     - slice number; zero for tracker entries, seven for the start-up flush
    * - ``[81]``
      - epoch
      - current epoch
@@ -372,6 +372,13 @@ pulse for each buffer entry that it frees.
 
 A sender never holds more than 15 credits.
 
+Inside the directory the slice links are credited in the same way. The
+slice's input queue holds 4 words, and the top's staging buffers hold 2
+multicast words and 2 completion records per slice. After reset each
+receiver returns its depth, one credit per cycle: the slice once its
+start-up clear is done, the top at once. Acknowledgments into a slice are
+not credited.
+
 Link start-up
 ~~~~~~~~~~~~~
 
@@ -403,7 +410,7 @@ Routing and order
 
 Each request port holds an 8-word buffer. The hash router takes up to one
 word from each port's buffer head per cycle and writes it into the dispatch
-queue of its slice (8 words per slice, two writes per cycle). Two words for
+queue of its slice (4 words per slice, two writes per cycle). Two words for
 one slice in one cycle are both taken; port 0's word is ordered first.
 
 Requests from one port to one slice keep their order through the slice's
@@ -521,11 +528,12 @@ Epoch
 The epoch is one bit, kept in the top's core domain. It is carried in every
 multicast and acknowledgment tag.
 
-* While the core domain is in reset and the fabric domain is in reset too,
-  the epoch is set to 0. This is the power-on case, which also defines it
-  from a four-state start.
-* A core-domain reset during which the fabric domain is out of reset toggles
-  the epoch exactly once, whatever the reset's length.
+* A core-domain reset during which the fabric domain is seen in reset, in
+  any cycle, sets the epoch to 0. This is the power-on case, which also
+  defines the epoch from a four-state start.
+* A core-domain reset during which the fabric domain is never seen in reset
+  toggles the epoch exactly once, whatever the reset's length.
+* The epoch holds its value while the core domain is out of reset.
 
 The fabric domain's reset state reaches the core domain through a two-stage
 synchronizer. With both resets at their minimum length the epoch is 0 after

@@ -1,0 +1,200 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it.
+They worked concrete cases through it and reported faults that they could
+show. Findings R1 to R11 come from the review of the plan, and S1 to S6 from a
+second review of the specification.
+
+The table records each finding and how it is covered, and the coverage status
+is kept in the README's results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With one record per 32-bit word, a full directory taking two fills per
+       cycle, each evicting a victim with holders, needs two acknowledgment
+       words per cycle, and invalidations alone need two completion words per
+       cycle. The pending entries fill within about 128 cycles and the rate
+       falls to one request per cycle.
+     - high
+     - Two 16-bit records in every acknowledgment and completion word,
+       acknowledgments merged per tag by the mesh stop, and two decrement
+       ports per pending table. ``PENDING_ENTRIES`` is checked against the
+       mesh round trip by Little's law (*Plan*, Throughput).
+     - ``+test=workload`` (``requests_per_cycle`` at least 1.98),
+       ``+test=fill_full``, ``+test=inv_only``
+   * - R2
+     - INV(P) hits and waits for core 5. A second INV(P) misses and completes
+       at once while core 5 still holds P. An invalidation of a victim that
+       is still being invalidated does the same, and INV(T) can overtake a
+       parked fill F(core 5, T), which is then recorded after it.
+     - high
+     - S0 matches the set against pending entries, parked requests and the
+       requests in S1 and S2. Fills and invalidations by address that match
+       are parked, and the parked requests of a set replay in arrival order.
+     - ``make model`` (model/tsd_messages.m, model/tsd_pipeline.m),
+       ``+test=ordering`` (the three orders)
+   * - R3
+     - With every pending entry holding an invalidation, a fill is accepted,
+       misses in a full set and overwrites the victim with no entry left for
+       the victim's invalidation. The victim's holders are lost.
+     - high
+     - S0 reserves an entry for every fill, hint and invalidation by address
+       and releases it in S1 or S2 when unused. A parked fill uses its own
+       entry for its victim.
+     - ``+test=fill_full`` and ``+test=ordering`` at the design's
+       ``PENDING_ENTRIES``, model/tsd_pipeline.m with its table full. A run
+       at ``PENDING_ENTRIES`` = 8 needs a build with that value.
+   * - R4
+     - The core domain is reset alone. The mesh stop keeps its request
+       credits, receives the whole depth again and overruns the buffers. On
+       the multicast and completion links the directory clears its count and
+       the mesh stop never returns its credits, so every later invalidation
+       hangs. With both resets released a cycle apart, credits are lost
+       either way.
+     - high
+     - Registered ``dir_ready`` and ``mesh_ready``. While its peer is not
+       ready a sender holds no credits and sends nothing, and a receiver
+       returns its depth only once it sees its peer ready.
+     - ``+test=core_reset``, ``+test=mesh_reset``, ``+test=both_resets``
+       (releases 0 to 3 cycles apart), model/tsd_messages.m
+   * - R5
+     - INV(P) to cores 3 and 9 holds entry 5 of slice 2 when the core domain
+       is reset. INV(R) to cores 4, 7 and 12 then takes the same entry. The
+       late acknowledgments of cores 3 and 9, with that of core 4, complete
+       INV(R) while cores 7 and 12 still hold R.
+     - high
+     - Every tag carries an epoch that changes across a core reset, and
+       acknowledgments of another epoch, or for a free entry, are dropped
+       and counted. The epoch is kept through a core reset and defined by a
+       reset of both domains (*Interface specification*, Epoch). S6 adds the
+       quiet time as the main guard.
+     - ``+test=core_reset`` (acknowledgments from before the reset delivered
+       late), model/tsd_messages.m with a reset
+   * - R6
+     - A fabric reset clears the held address and data while the core side
+       samples them, and a mixed word goes onto the ring with good parity.
+       The error response during a core reset also had no path from the core
+       domain's reset state to the fabric side.
+     - medium
+     - The held address and data are not reset and load only while request
+       and synchronized acknowledge are both low. After a fabric reset the
+       slave waits for the synchronized acknowledge to be low. The core
+       domain's reset state reaches the fabric side through its own
+       synchronizer, listed as a crossing (*Plan*, Crossings).
+     - ``+test=fab_reset`` and ``+test=both_resets`` (each reset in each
+       cycle of an AHB-Lite transfer), the sign-off crossings check
+   * - R7
+     - A 2 MiB fill of VA 0x7f0000200000 folds VA[47:21] into slice 5. An
+       invalidation of VA 0x7f0000203000 given as 4 KiB folds VA[47:12] into
+       slice 2, misses and completes, and the core keeps the translation.
+     - medium
+     - Fills and invalidations carry the size of the page mapping. An
+       invalidation of unknown size is broadcast by the tracker.
+     - ``+test=page_size`` (each size and the unknown size)
+   * - R8
+     - With 12 um channels the foot was 34 um, which left a 9 um strip above
+       a 25 um notch. Its 164 tracks at half density cannot take the 422
+       multicast and completion wires on M4 and M6.
+     - medium
+     - 5 um channels, a 55 um foot, a 190 x 30 um notch and a 25 um strip,
+       with those pins clustered toward the notch's inner corner (*Plan*,
+       Foot, strip and notch).
+     - the top's global route and congestion map, with no overflow in the
+       strip
+   * - R9
+     - A 100 um spine gives 3,212 vertical tracks at half density for 3,040
+       to 3,440 wires, before the top's straps, via stacks, clock trunk and
+       repeater pins.
+     - medium
+     - A 130 um spine, M7 over the partitions as further margin, and power
+       via stacks kept out of its signal lanes (*Plan*, Spine).
+     - the top's global route, with no overflow in the spine
+   * - R10
+     - Each SRAM at 3 mW on 702 um2 draws about 4.3 W/mm2, while a slice's
+       own drop is about 0.2%. With a 1.5% share the top would exceed it over
+       the SRAM columns at a 50 um bump pitch.
+     - medium
+     - Top 1.6% and slice 0.4%, with the bump pitch and the M8 and M9 strap
+       widths derived from a computed drop (*Power grid*).
+     - the sign-off power and IR checks at both levels
+   * - R11
+     - The size check reads the locked ``cells`` as the planned size. At
+       twice the estimate, and with the check passing 1.5 times the figure, a
+       slice of 72,000 cells would pass.
+     - low
+     - None to the lock. ``cells`` stays at twice each level's estimate,
+       because synthesis settings alone move the count by half. The planned
+       sizes stay 24,000 per slice and 15,000 for the top, and the README
+       reports the measured count against them.
+     - the cell count at the first synthesis of each level
+   * - S1
+     - Fill race. A core reads an old page table entry and sends a fill. An
+       invalidation of the page finds no sharer, misses and completes, and
+       the fill is recorded after it. The core then uses a translation that
+       the invalidation was meant to remove.
+     - high
+     - Fills complete with status 2. A core uses a translation only after
+       its fill has completed and a second read of the page table entry finds
+       it unchanged. An invalidation that reaches the core between the fill
+       request and its completion cancels the fill.
+     - ``+test=ordering`` (fill race), model/tsd_messages.m
+   * - S2
+     - A core drops its last entry of a mapping, sends a hint, and refills
+       the mapping on the other port. The hint arrives after the fill and
+       clears the core's sharer bit, so a later invalidation misses the core.
+     - high
+     - Each core sends its fills and hints on port ``core[0]``, and order is
+       kept per port. A hint is sent only after the core has dropped its last
+       TLB entry of that mapping. Hints never park, so a hint that passes a
+       parked fill of the same core can only leave it over-recorded.
+     - ``+test=ordering`` (hint and fill of one core),
+       model/tsd_pipeline.m
+   * - S3
+     - A core-domain reset alone clears the sharer record while the cores'
+       TLBs stay full. Later invalidations miss cores that still hold the
+       translations.
+     - high
+     - After each core reset the slices clear their SRAMs, and an
+       invalidate-all goes to all 64 cores, counted to 64 acknowledgments,
+       before any request credit is returned.
+     - ``+test=core_reset`` (flush seen before any request credit)
+   * - S4
+     - A reset of the mesh stop alone loses acknowledgments, so pending
+       entries never complete and the directory hangs. The mesh stop also
+       starts again with fresh request credits while the directory's
+       buffers still hold words, and over-credits them.
+     - high
+     - ``mesh_ready`` low is handled as a core-domain reset, with a new
+       epoch, cleared buffers and the start-up flush. Requesters send
+       again every invalidation whose completion was lost.
+     - ``+test=mesh_reset``
+   * - S5
+     - A tag that fails parity never hits, so an invalidation of its
+       translation misses and completes without reaching the holders.
+     - medium
+     - A failed way is made invalid and its sharers get an invalidate-all,
+       merged into an invalidation's multicast word or sent as the victim
+       invalidation of a fill or hint. Failed ways are counted in
+       ``PARITY_ERRORS``, and the ``ERROR_INJECT`` register makes the case
+       testable.
+     - ``+test=parity`` (``ERROR_INJECT`` and ``PARITY_ERRORS`` over the
+       configuration ring)
+   * - S6
+     - With a one-bit epoch, two core resets in succession bring the epoch
+       back to its old value. Acknowledgments from before the first reset
+       then complete entries taken after the second.
+     - high
+     - The mesh stop discards acknowledgments while ``dir_ready`` is low,
+       and ``dir_ready`` stays low for a 512-cycle quiet time, longer than
+       the 500-cycle acknowledgment bound. The epoch remains as a second
+       guard.
+     - ``+test=core_reset`` (two resets in succession), model/tsd_messages.m

@@ -1,0 +1,681 @@
+Plan
+====
+
+The translation sharer directory records which of the 64 cores of a compute
+die may hold each translation in its TLB, so that an invalidation by address
+is multicast to those cores only. It is built as eight copies of one hardened
+slice partition, ``tsd_slice`` (``u_slice0`` to ``u_slice7``), placed around a
+central spine, with the common logic in the top level, ``tsd_top``. The
+process is ASAP7 and the core clock runs at 850 MHz. Ports, words, registers
+and the rules seen at them are given in *Interface specification*, and this
+plan refers to its sections by name.
+
+Data flow
+---------
+
+Requests arrive from the mesh stop on two 128-bit request ports. The hash
+router picks a slice from the page number and writes the request into that
+slice's dispatch queue. The slice looks the translation up in its tag and
+sharer SRAMs and updates the sharer record. An invalidation that hits, or a
+fill that evicts a victim with holders, produces a multicast word whose core
+mask is the set of recorded sharers. The output arbiter sends multicast words
+from the eight slices and the tracker onto the two multicast ports.
+
+Each core acts on the word and acknowledges it. The mesh stop merges the
+acknowledgments of one tag and returns them on the acknowledgment port, two
+records per word. The acknowledgment router applies them to the pending
+entries of the slices and the tracker. When an entry has all its
+acknowledgments the slice sends a completion record, and the completion merge
+packs two records into each completion word.
+
+Invalidations by ASID or VMID, and invalidations by address whose page size is
+unknown, go to the tracker. It broadcasts them to all 64 cores without a
+lookup.
+
+Configuration and status are reached through an AHB-Lite slave on
+``fab_clk``. Accesses cross into the core domain through a four-phase
+handshake, and the configuration master there drives a ring through the eight
+slices (*Interface specification*, Configuration ring).
+
+Units
+-----
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - unit
+     - contents
+   * - request ports
+     - two 8-word buffers with credits, deep enough for a credit loop to the
+       mesh stop of under 8 cycles
+   * - hash router
+     - takes up to one word from each port per cycle into eight dispatch
+       queues of 4 words, each of which takes two writes per cycle
+   * - slice links
+     - request, multicast, acknowledgment and completion links to each slice,
+       registered at the hub and again at the slice pin, with credits on every
+       link but the acknowledgment link
+   * - output arbiter
+     - up to two multicast words per cycle from eight slices and the tracker,
+       round robin, onto whichever multicast ports have credit
+   * - acknowledgment router
+     - two records per cycle to the slices and the tracker, with the epoch
+       check and the ``ACK_STALE`` count
+   * - completion merge
+     - packs up to two records per cycle into one completion word
+   * - tracker
+     - 8 entries (24 to 31) for broadcasts, each counting 64
+       acknowledgments, and the start-up flush
+   * - link control
+     - ``dir_ready``, the quiet time, credit start-up and the epoch
+   * - AHB-Lite slave
+     - on ``fab_clk``, with the handshake into the core domain and the
+       configuration master behind it
+   * - reset synchronizers
+     - one per clock domain, whose output is used as a synchronous reset
+
+Slice
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - unit
+     - contents
+   * - input queue
+     - requests from the request link, returned as credits when they leave
+   * - pending table
+     - ``PENDING_ENTRIES`` entries with the one-cycle set match, parking and
+       replay in arrival order, and two decrement ports
+   * - lookup pipeline
+     - S0, S1 and S2 (below), with the tag compare and parity check
+   * - sharer update and victim selection
+     - new tag and sharer words, pseudo-LRU in flops (3 bits per set)
+   * - multicast builder
+     - multicast word and its acknowledgment count (population count of the
+       mask)
+   * - completion queue
+     - completion records toward the top's completion merge
+   * - ring node
+     - registers ``ACK_DROPS``, ``PARITY_ERRORS``, ``PENDING_USED`` and
+       ``ERROR_INJECT``
+   * - SRAMs
+     - four tag and four sharer SRAMs (``fakeram_256x64``) behind the wrapper
+       ``tsd_sram_256x64``
+
+Clock gates are ICG cells behind the wrapper ``tsd_clock_gate``. The
+synchronizers, all in the top, are behind a wrapper of their own.
+
+Pipeline and latency
+--------------------
+
+The slice pipeline has three stages.
+
+* S0 (accept). The request is matched by set against every pending entry,
+  every parked request and the requests in S1 and S2, and the accept decision
+  is taken in the same cycle. Every fill, hint and invalidation by address
+  reserves a pending entry here, and a victim found in S1 therefore always
+  has one. Unused entries are released in S1 or S2. S0 drives the address
+  and chip enable of all eight SRAMs directly.
+* S1 (read and write). The SRAMs return the set. Tag compare, parity check,
+  hit way, victim way, the new tag and sharer words and the write enables are
+  computed in this cycle and written at its end.
+* S2 (build). The multicast word, its acknowledgment count and the pending
+  entry are registered at the slice output.
+
+With single-port SRAMs the next read follows one cycle after the write, and
+a slice accepts one request every two cycles.
+
+The S1 loop is the slice's critical path. It runs from the SRAM clock through
+compare and victim selection to the write data at the SRAM. With the SRAM's
+218 ps clock to output derated by 10% (240 ps), its 50 ps setup and 35 ps of
+uncertainty, the logic has about 1176 - 240 - 50 - 35 = 851 ps less clock
+skew. These SRAM figures come from a typical-only model and are estimates.
+
+Latency of an invalidation by address without contention, in core clock edges
+from the request port to the first multicast word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edges
+   * - request port register
+     - 1
+   * - hash, dispatch queue
+     - 1
+   * - slice input register
+     - 1
+   * - S0 accept
+     - 1
+   * - S1 read, compare
+     - 1
+   * - S2 build, slice output register
+     - 1
+   * - hub staging register
+     - 1
+   * - output arbiter
+     - 1
+   * - multicast port register
+     - 1
+   * - total
+     - 9
+
+The bound is 14, which leaves five edges spare. They are the only room for
+pipeline stations on the spine, and the floorplan below needs none. The
+``latency`` run prints the measured figure as ``inv_latency_cycles``.
+
+Throughput
+----------
+
+Each slice serves one request every two cycles, and the eight slices offer
+four per cycle against the two that the request ports can bring. The
+multicast, acknowledgment and completion ports each carry two words or
+records per cycle.
+
+The workload run offers a request on both ports in every cycle with uniform
+hashing and this mix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - share
+     - per cycle at 2 requests
+   * - fill
+     - 55%
+     - 1.10
+   * - eviction hint
+     - 20%
+     - 0.40
+   * - invalidation by address
+     - 24%
+     - 0.48
+   * - invalidation by ASID or VMID
+     - 1%
+     - 0.02
+
+From the mix:
+
+* Completions are sent for fills and invalidations, 1.10 + 0.48 + 0.02 = 1.60
+  records per cycle, against 2.
+* Multicast words come from invalidations that hit, victims of fills and the
+  tracker. At most 1.60 words per cycle, against 2.
+* Acknowledgment records are at least one per multicast word. At 1.60 words
+  per cycle the port's 2 records per cycle allow an average of 1.25 records
+  per word. The mesh stop must therefore merge the acknowledgments of one tag
+  closely (*Integration notes*, Mesh stop).
+* The tracker sees 0.02 requests per cycle. Each holds an entry for at most
+  about 74 cycles. About 1.5 of its 8 entries are then in use (estimate).
+
+The workload run prints ``requests_per_cycle``, which must be at least 1.98.
+The ``fill_full`` and ``inv_only`` runs print their own rates.
+
+Pending entries in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An invalidation by address that hits, and a fill that evicts a victim with
+holders, hold their pending entry for the mesh round trip. The bench's mesh
+stop model returns the acknowledgments 16 to 64 cycles after the multicast
+word, about 40 on average. The directory adds about 10 edges of its own, 6
+from S0 to the multicast port and about 4 from the acknowledgment port to the
+decrement (estimate).
+
+By Little's law the entries in use are the rate of requests that hold one
+times the hold time.
+
+* Plain check: 2 per cycle x 40 cycles = 80 entries per die against 128. At
+  the model's longest round trip, 2 x 64 = 128, which the table just holds.
+* With the mix at most 79% of requests hold an entry (fills and invalidations
+  by address), 1.58 per cycle, or 0.20 per slice.
+* Mean: 1.58 x (40 + 10) = 79 entries per die, 9.9 per slice, against 16.
+* Longest round trip: 1.58 x (64 + 10) = 117 entries per die, 14.6 per slice.
+
+These are upper bounds, since fills that hit or find a free way, and
+invalidations that miss, release their entry in S1 or S2. Uniform hashing
+spreads the load evenly only on average, and a slice will at times fill its
+table and hold requests in its input queue. The workload run measures whether
+the rate still meets 1.98.
+
+The acknowledgment bound of *Interface specification*, Link start-up, is a
+bound for correctness, not for throughput. With 128 entries and 1.58
+holding requests per cycle, the directory keeps its full rate while the mean
+hold time stays below 128 / 1.58 = 81 cycles, that is a mean round trip below
+about 71 cycles.
+
+Sizes
+-----
+
+Cells
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - locked ``cells``
+   * - ``tsd_slice``
+     - 24,000
+     - 48,000
+   * - ``tsd_top`` (own logic)
+     - 15,000
+     - 30,000
+   * - unique
+     - 39,000
+     -
+   * - placed (8 x 24,000 + 15,000)
+     - 207,000
+     -
+
+The locked figure is twice each estimate, because synthesis settings alone
+move the count by half, and the size check passes a level up to 1.5 times
+that figure. The planned sizes stay the aim, and the first synthesis of each
+level measures them.
+
+Our own count of the top's storage was above its estimate with dispatch
+queues of 8 words: 8 x 8 x 93 = 5,952 flops there, 2 x 8 x 93 = 1,488 in the
+request port buffers and about 8 x 290 = 2,320 in the hub's link registers.
+We therefore set the dispatch queues to 4 words, since the slice's input
+queue of 4 words also buffers and a slice's credit loop needs only three.
+That removes 2,976 flops. The first synthesis of the top measures the rest.
+
+Pending table size
+~~~~~~~~~~~~~~~~~~
+
+``PENDING_ENTRIES`` is 16 at plan and accepted from 8 to 24. The upper limit
+comes from the 5-bit entry field, in which 24 to 31 name tracker entries. The
+parameter moves the slice's size more than any other.
+
+An entry holds a parked request (93 bits), its set index (8), the remaining
+acknowledgment count (7), and state and arrival order (about 4), about 112
+flops in all. With load enables, the set comparator, its part of the two
+decrement ports and of the replay multiplexer, an entry costs about 350 cells
+(estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PENDING_ENTRIES``
+     - entries per die
+     - mean round trip kept at full rate
+     - slice cells (estimate)
+     - slice utilization (estimate)
+   * - 8
+     - 64
+     - 64 / 1.58 - 10 = 30 cycles
+     - 21,200
+     - 51%
+   * - 16
+     - 128
+     - 128 / 1.58 - 10 = 71 cycles
+     - 24,000
+     - 54%
+   * - 24
+     - 192
+     - 192 / 1.58 - 10 = 111 cycles
+     - 26,800
+     - 56%
+
+At 8 entries the bench's mean round trip of 40 cycles is too long for the
+full rate. The 64 entries then turn over at about 64 / 50 = 1.28 requests per
+cycle, which is 1.28 / 0.79 = 1.62 requests per cycle in all (estimate), below
+the goal of 1.98.
+
+SRAMs
+~~~~~
+
+Each slice has eight ``fakeram_256x64`` macros, four for tags and four for
+sharer words, and the die has 64. A macro is 16.72 x 42 um, 702 um2.
+
+* per slice: 8 x 702 = 5,618 um2
+* per die: 64 x 702 = 44,943 um2
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is an L with the notch at the lower right, which belongs to the
+mesh stop. The chip team places the mesh stop first.
+
+* width: 2 x 190 um (partitions) + 130 um (spine) = 510 um
+* height: 4 x (95 um band + 5 um channel) + 55 um foot = 455 um
+* notch: 190 x 30 um, under the right column
+* area: 510 x 455 - 190 x 30 = 226,350 um2
+
+All four pairs sit above the notch, so the spine stays straight and every
+pair is symmetric about it. This removes the jog that a pair beside the notch
+would need.
+
+Partition
+~~~~~~~~~
+
+The partition is 190.08 um wide and 95.04 um tall, which is 1:2.
+
+* The width is 990 x 0.192 um, a multiple of both the M5 pitch (48 nm) and
+  the M7 pitch (64 nm).
+* The height is 352 rows of 0.27 um.
+* Area: 190.08 x 95.04 = 18,065 um2.
+* Utilization: SRAMs 5,618 um2 plus 24,000 cells at an estimated mean of
+  0.17 um2, 4,080 um2, gives 9,698 / 18,065 = 54%.
+
+The pairs are placed as four bands, with the left copy in R0 and the right
+copy in MY. Slice ``2k`` is the left copy of band ``k`` and slice ``2k+1`` the
+right copy. Band 0 is at the top, farthest from the notch. Each band has a
+channel below it of 4.992 um, so that every band origin stays on the
+0.192 um grid (band pitch 100.032 um). Channels are at most 12 um by
+requirement.
+
+Inside the partition the SRAMs stand at the outer edge in four columns of two
+macros, 4 x 16.72 = 67 um wide and 2 x 42 = 84 um tall. The tag SRAMs of the
+four ways form the outer pair of columns and the sharer SRAMs the inner pair.
+Each pair faces a channel that holds its half of the S1 loop. The pending
+table, the pseudo-LRU flops, the queues and the multicast builder lie between
+the SRAMs and the spine edge.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+All partition pins are on the spine edge, on M4 and M6, and the clock pin is
+at the middle of the edge.
+
+* The Slice ports table of *Interface specification* gives 379 pins. We
+  size for about 400.
+* The edge has 95 / 0.048 + 95 / 0.064 = 1,979 + 1,484 = 3,463 tracks on M4
+  and M6, or 1,731 at half density.
+
+MY mirrors about a vertical axis and keeps the height of every pin on a
+horizontal layer. Both copies of a band present their pins in the same order,
+facing each other across the spine. The partition origins lie on the
+0.192 um grid in y, which puts every pin track on a track of the top, in R0
+and in MY.
+
+Spine
+~~~~~
+
+The spine is sized from the wires that run down it, about 400 per slice and
+3,200 at its foot.
+
+* Vertical tracks per um: 1 / 0.036 (M3) + 1 / 0.048 (M5) + 1 / 0.064 (M7) =
+  27.8 + 20.8 + 15.6 = 64.2, or 32.1 at half density.
+* A 100 um spine gives 3,212 tracks, which leaves nothing for the top's power
+  straps, via stacks, clock trunk and repeater pins.
+* A 130 um spine gives 4,175 tracks, about 975 (23%) above the signal count.
+
+M7 over the partitions is further margin. The power via stacks are kept out
+of its signal lanes.
+
+Foot, strip and notch
+~~~~~~~~~~~~~~~~~~~~~
+
+The foot of the L, below the lowest band, is 55 um tall. Its left part,
+320 x 55 um, holds the hub (port buffers, router, dispatch queues, output
+arbiter and tracker). Its right part is the notch, 30 um tall, with a strip of
+top logic 25 um tall above it, so that both inner edges of the notch face the
+hub.
+
+* The multicast and completion ports have 2 x 194 + 34 = 422 wires. They
+  cross into the strip on M4 and M6.
+* M4 and M6 give 1 / 0.048 + 1 / 0.064 = 36.5 tracks per um, 18.2 at half
+  density. The 422 wires therefore need 23 um of the strip's 25 um.
+
+The mesh ports sit on the notch's two inner edges.
+
+* Left inner edge (30 um): both request ports, the acknowledgment port, their
+  credits, ``dir_ready`` and ``mesh_ready``, in all 2 x 130 + 34 + 2 = 296
+  pins. M4 and M6 give 30 x 36.5 = 1,094 tracks, or 547 at half density.
+* Top inner edge (190 um): both multicast ports, the completion port and
+  their credits, 422 pins, clustered toward the notch's inner corner.
+
+AHB-Lite, scan, clocks and resets sit on the top edge. The clocks and resets
+enter over the spine.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+* Partitions route M1 to M6. Nothing of a partition goes above M6.
+* The top routes M1 to M7.
+* M8 and M9 carry power.
+
+Clocking
+--------
+
+Clocks and corners
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``func`` period
+     - ``shift`` period
+     - setup uncertainty
+     - hold uncertainty
+   * - ``core_clk``
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - 35 ps
+     - 8 ps
+   * - ``fab_clk``
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - 75 ps
+     - 8 ps
+
+The two clocks are asynchronous. In ``shift`` both run at 10 ns (100 MHz)
+through the same ports as in ``func``. Setup is closed at SS, 0.63 V, 100 C
+with 5% OCV, and hold at SS and at FF, in both modes.
+
+Top port budgets
+~~~~~~~~~~~~~~~~
+
+Budgets are given as external delay from the clock edge at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - inputs
+     - outputs
+   * - request ports
+     - 410 ps (``reqN_valid``, ``reqN_data``)
+     - 530 ps (``reqN_credit``)
+   * - acknowledgment port
+     - 470 ps (``ack_valid``, ``ack_data``)
+     - 530 ps (``ack_credit``)
+   * - multicast ports
+     - 470 ps (``mcN_credit``)
+     - 470 ps (``mcN_valid``, ``mcN_data``)
+   * - completion port
+     - 470 ps (``cpl_credit``)
+     - 530 ps (``cpl_valid``, ``cpl_data``)
+   * - link ready
+     - 470 ps (``mesh_ready``)
+     - 530 ps (``dir_ready``)
+   * - AHB-Lite
+     - 1.25 ns
+     - 1.25 ns
+   * - every port in ``shift``
+     - 3.0 ns
+     - 3.0 ns
+
+Because the requirements give no budget for credits and ready signals, they
+take the tighter input budget (470 ps) and the tighter output budget
+(530 ps).
+Inputs are driven by ``BUFx4_ASAP7_75t_L``. Outputs see 5 fF on mesh ports
+and 10 fF elsewhere.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - method
+   * - AHB request
+     - fabric
+     - core
+     - two-flop synchronizer
+   * - AHB acknowledge
+     - core
+     - fabric
+     - two-flop synchronizer
+   * - held address and write data
+     - fabric
+     - core
+     - loaded only while request and synchronized acknowledge are both low,
+       and held until the acknowledge is seen
+   * - read data and response
+     - core
+     - fabric
+     - held stable while the acknowledge is high
+   * - core domain reset state
+     - core
+     - fabric
+     - two-flop synchronizer (``STATUS`` bit 0 and the error response)
+   * - fabric domain reset state
+     - fabric
+     - core
+     - two-flop synchronizer, for the epoch
+
+No other signal crosses between the domains.
+
+Clock tree
+~~~~~~~~~~
+
+Skew is at most 100 ps and insertion delay at most 600 ps, both measured
+through the hierarchy to the registers of both levels.
+
+* The top's ``core_clk`` tree runs down the spine from the top edge, with a
+  tap per band.
+* Each tap drives a slice's clock pin early by that slice's own insertion
+  delay, which its timing view gives.
+* The SRAM clock pins hang on the register tree, not on a tree of their own.
+* ``fab_clk`` serves only the AHB-Lite slave and its side of the
+  synchronizers.
+
+Every slice input and output is registered at the slice boundary, which
+leaves the top most of the period for the spine wire (Budgets).
+
+Resets
+------
+
+``core_rst_n`` and ``fab_rst_n`` are active low and asserted asynchronously
+at the top ports. Each passes through its domain's reset synchronizer and is
+used as a synchronous reset, because ASAP7 scan flops have no asynchronous
+reset. *Interface specification*, Resets, gives each reset's minimum length
+and what it clears, and Link start-up gives the quiet time and the order of
+credits.
+
+* Core reset alone. Every core-domain register but the epoch is cleared, and
+  the epoch toggles. ``dir_ready`` stays low through the quiet time, in which
+  each slice writes invalid tags and empty sharer words into all its sets
+  (256 cycles). Then the tracker sends the start-up flush, an invalidate-all
+  to every core counted to 64 acknowledgments, and only then are request
+  credits returned. AHB-Lite accesses that need the core domain end with an
+  error response while it is in reset.
+* Fabric reset alone. The AHB-Lite slave's state is cleared and the held
+  address and data are kept. The slave waits for the synchronized acknowledge
+  to be low before its first request. The core domain is not affected.
+* Both resets. As a core reset, but the epoch is set to 0. This is the
+  power-on case, and it defines the epoch from a four-state start. A core
+  reset alone leaves an unknown epoch unknown, and both resets are therefore
+  asserted together at power-on (*Integration notes*, Clocks and resets).
+* ``mesh_ready`` low. Handled as a core reset that lasts until
+  ``mesh_ready`` rises, and at least the core reset's minimum length.
+
+Start-up takes about 16 + 512 + 74 + 8 = 610 cycles from the start of a
+minimum-length core reset to the last request credit, with the flush at the
+bench's longest acknowledgment time (estimate).
+
+The epoch is one bit and guards against acknowledgments from before a reset.
+Across a reset of both domains it returns to 0, and it does not change when it
+was 0 before. The quiet time is therefore the main guard. The mesh stop
+discards acknowledgments while ``dir_ready`` is low, and the quiet time is
+longer than the acknowledgment bound. The epoch remains as a second guard.
+
+Page sizes
+----------
+
+Fills, hints and invalidations carry the page size of the mapping, never that
+of a split TLB entry. The slice and set are folded from the page number
+aligned to that size (*Interface specification*, Page number, slice and set),
+so a fill and an invalidation of one mapping always reach the same set. An
+invalidation by address whose size is unknown cannot be hashed. It is
+broadcast by the tracker like an invalidation by ASID.
+
+Scan
+----
+
+Scan is mux-D with ``SDFH`` flops. The chains are kept per clock domain, with
+up to about 1,000 flops each, and are stitched by location after the first
+global placement. *Interface specification*, Top-level ports, numbers them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+   * - 8 per slice, 64 in all
+     - core
+   * - 8 in the top
+     - core
+   * - 1 in the top
+     - fabric
+
+Chains shift at 100 MHz through the functional clock ports. ``scan_en`` is
+held by case analysis in each mode and drives the test enable of every clock
+gate. A shift simulation through every chain checks the stitching.
+
+With about 7,000 flops in the top's core domain (estimate), its eight chains
+hold under 1,000 each. The chain lengths are measured when the chains are
+stitched.
+
+Threshold voltage
+-----------------
+
+LVT is the main flavor. SLVT may be used for at most 35% of the cells at each
+level, and the count is checked on the routed design.
+
+Power and IR drop
+-----------------
+
+The static IR drop limit of 2% per rail is split between the levels, since
+their drops add. Each SRAM is taken at 3 mW.
+
+* 2% of 0.63 V is 12.6 mV.
+* Top: 1.6%, 10.1 mV.
+* Slice: 0.4%, 2.5 mV.
+* An SRAM draws 3 mW on 702 um2, about 4.3 W/mm2. Eight per slice draw
+  24 mW, 38 mA at 0.63 V.
+
+A slice's own drop is expected near 0.2% on this kit (estimate), while the
+SRAM columns concentrate current under the top's mesh, so the top takes the
+larger share. The slices use followpin rails on M1 and M2 and straps on M5
+and M6, with M5 over the SRAMs' M4 supply pins. The top's M8 and M9 mesh, its
+bump pitch and strap widths are derived in *Power grid*. The standard-cell
+power is measured with the workload run's activity in a later run.
+
+Budgets
+-------
+
+One set of partition port budgets holds for all eight copies. It is derived
+from the farthest band and checked by flat timing on the nearest and the
+farthest pair, in both orientations, every mode and both corners. The budgets
+and their derivation are in *Partition budgets*.
+
+RTL freeze and outline
+----------------------
+
+The RTL freeze is not declared yet. At freeze the outline joins the limits as
+a goal on ``die_area_um2``, from the L above (226,350 um2 at plan).
