@@ -1,0 +1,87 @@
+# MODE
+if {[info exists ::SIGNOFF_MODE]} {
+  set slice_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set slice_mode $::env(SIGNOFF_MODE)
+} else {
+  set slice_mode func
+}
+if {$slice_mode ni {func shift}} {
+  error "tsd_slice.sdc: unknown mode $slice_mode"
+}
+
+# CORE CLOCK
+if {$slice_mode eq "func"} {
+  create_clock -name core_clk -period 1176 [get_ports core_clk]
+} else {
+  create_clock -name core_clk -period 10000 [get_ports core_clk]
+}
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# OCV
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# The SRAM has a typical view only, so it carries twice the derate of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# SCAN ENABLE
+# Scan enable is a static test control, held low in func and high in shift.
+set_case_analysis [expr {$slice_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+
+# BOUNDARY LOADS
+set_load 10 [all_outputs]
+if {![info exists ::env(SLICE_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+if {$slice_mode eq "func"} {
+  set input_outside 800
+  set output_outside 800
+} else {
+  set input_outside 4000
+  set output_outside 4000
+}
+
+# request link
+set_input_delay {*}$outside -max $input_outside [get_ports {req_valid req_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data[*]}]
+set_output_delay {*}$outside -max $output_outside [get_ports req_credit]
+set_output_delay {*}$outside -min 0 [get_ports req_credit]
+
+# multicast link
+set_output_delay {*}$outside -max $output_outside [get_ports {mc_valid mc_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {mc_valid mc_data[*]}]
+set_input_delay {*}$outside -max $input_outside [get_ports mc_credit]
+set_input_delay {*}$outside -min 0 [get_ports mc_credit]
+
+# acknowledgment link
+set_input_delay {*}$outside -max $input_outside [get_ports {ack_valid ack_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {ack_valid ack_data[*]}]
+
+# completion link
+set_output_delay {*}$outside -max $output_outside [get_ports {cpl_valid cpl_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {cpl_valid cpl_data[*]}]
+set_input_delay {*}$outside -max $input_outside [get_ports cpl_credit]
+set_input_delay {*}$outside -min 0 [get_ports cpl_credit]
+
+# configuration ring
+set_input_delay {*}$outside -max $input_outside [get_ports {cfg_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {cfg_in[*]}]
+set_output_delay {*}$outside -max $output_outside [get_ports {cfg_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {cfg_out[*]}]
+
+# reset
+set_input_delay {*}$outside -max $input_outside [get_ports core_rst_n]
+set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
+
+# scan
+set_input_delay {*}$outside -max $input_outside [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max $output_outside [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

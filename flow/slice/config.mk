@@ -1,0 +1,65 @@
+SLICE_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(SLICE_FLOW_DIR)/../..)
+
+# DESIGN
+export DESIGN_NAME = tsd_slice
+export DESIGN_NICKNAME = tsd_slice
+export PLATFORM = asap7
+export SDC_FILE = $(PROJECT_DIR)/constraints/tsd_slice.sdc
+
+# The flow drops SDC_FILE after synthesis, so the later hooks and reports
+# read the SDC under this name, in the mode that SIGNOFF_MODE gives.
+export SLICE_SDC = $(PROJECT_DIR)/constraints/tsd_slice.sdc
+
+# LIBRARIES
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# FLOORPLAN
+# The die is 3520 sites by 352 rows. Its width is a multiple of the M5 and M7
+# pitches (0.192 um), so the copy mirrored about the spine stays on track.
+# The core stands 1.08 um (20 sites) inside the side edges and two rows inside
+# the top and bottom, so the M6 straps end short of the edge pins.
+export DIE_AREA = 0 0 190.08 95.04
+export CORE_AREA = 1.08 0.54 189.0 94.5
+export FOOTPRINT_TCL = $(SLICE_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(SLICE_FLOW_DIR)/floorplan.tcl
+export SCAN_SWAP_TCL = $(PROJECT_DIR)/scripts/scan_swap.tcl
+export REMOVE_ABC_BUFFERS = 0
+
+# MACROS
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW_DIR)/macros.tcl
+# Each channel leaves rows of 15.12 um between the halos, since rows under
+# 14 um beside a macro get no tap cells. The two columns that stand back to
+# back are two halos apart, so no row is left between them.
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export SLICE_TAG_CHANNEL = 17.28
+export SLICE_SHARER_CHANNEL = 17.28
+
+# POWER GRID
+export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
+export SLICE_M5_STRAP_PITCH = 5.4
+export SLICE_M6_STRAP_PITCH = 5.4
+export SLICE_M6_STRAP_OFFSET = 0.513
+export SLICE_M6_STRAP_WIDTH = 0.288
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW_DIR)/global_place.tcl
+export SCAN_STITCH_TCL = $(PROJECT_DIR)/scripts/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_CHAIN_MAX = 1000
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6

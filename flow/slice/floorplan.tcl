@@ -1,0 +1,2 @@
+# SCAN FLOPS
+source $::env(SCAN_SWAP_TCL)

@@ -1,0 +1,2 @@
+# SCAN CHAINS
+source $::env(SCAN_STITCH_TCL)
