@@ -1,0 +1,123 @@
+# MODE
+if {[info exists ::SIGNOFF_MODE]} {
+  set top_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set top_mode $::env(SIGNOFF_MODE)
+} else {
+  set top_mode func
+}
+if {$top_mode ni {func shift}} {
+  error "tsd_top.sdc: unknown mode $top_mode"
+}
+
+# CLOCKS
+if {$top_mode eq "func"} {
+  create_clock -name core_clk -period 1176 [get_ports core_clk]
+  create_clock -name fab_clk -period 2500 [get_ports fab_clk]
+} else {
+  create_clock -name core_clk -period 10000 [get_ports core_clk]
+  create_clock -name fab_clk -period 10000 [get_ports fab_clk]
+}
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -setup 75 [get_clocks fab_clk]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk fab_clk}]
+
+# OCV
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# SCAN ENABLE
+# Scan enable is a static test control: held low for capture, high for shift.
+set_case_analysis [expr {$top_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+
+# DRIVERS AND LOADS
+# The mesh stop sits beside the notch, so its ports see 5 fF. Shift mode takes 10 fF on every port.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+if {$top_mode eq "func"} {
+  set_load 5 [get_ports {req0_credit req1_credit ack_credit mc0_valid mc0_data[*] mc1_valid mc1_data[*] cpl_valid cpl_data[*]}]
+}
+
+# PORT BUDGETS
+if {$top_mode eq "func"} {
+  array set budget {request 410 core_in 470 multicast 470 core_out 530 ahb 1250}
+} else {
+  array set budget {request 3000 core_in 3000 multicast 3000 core_out 3000 ahb 3000}
+}
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set fabric [at_mean_arrival fab_clk]
+
+# request ports
+set request_in [get_ports {req0_valid req0_data[*] req1_valid req1_data[*]}]
+set_input_delay {*}$core -max $budget(request) $request_in
+set_input_delay {*}$core -min 0 $request_in
+set_output_delay {*}$core -max $budget(core_out) [get_ports {req0_credit req1_credit}]
+set_output_delay {*}$core -min 0 [get_ports {req0_credit req1_credit}]
+
+# acknowledgment port
+set_input_delay {*}$core -max $budget(core_in) [get_ports {ack_valid ack_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {ack_valid ack_data[*]}]
+set_output_delay {*}$core -max $budget(core_out) [get_ports ack_credit]
+set_output_delay {*}$core -min 0 [get_ports ack_credit]
+
+# multicast ports
+set multicast_out [get_ports {mc0_valid mc0_data[*] mc1_valid mc1_data[*]}]
+set_output_delay {*}$core -max $budget(multicast) $multicast_out
+set_output_delay {*}$core -min 0 $multicast_out
+set_input_delay {*}$core -max $budget(core_in) [get_ports {mc0_credit mc1_credit}]
+set_input_delay {*}$core -min 0 [get_ports {mc0_credit mc1_credit}]
+
+# completion port
+set_output_delay {*}$core -max $budget(core_out) [get_ports {cpl_valid cpl_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {cpl_valid cpl_data[*]}]
+set_input_delay {*}$core -max $budget(core_in) [get_ports cpl_credit]
+set_input_delay {*}$core -min 0 [get_ports cpl_credit]
+
+# link ready
+set_output_delay {*}$core -max $budget(core_out) [get_ports dir_ready]
+set_output_delay {*}$core -min 0 [get_ports dir_ready]
+set_input_delay {*}$core -max $budget(core_in) [get_ports mesh_ready]
+set_input_delay {*}$core -min 0 [get_ports mesh_ready]
+
+# AHB-Lite slave
+set ahb_in [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]
+set ahb_out [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$fabric -max $budget(ahb) $ahb_in
+set_input_delay {*}$fabric -min 0 $ahb_in
+set_output_delay {*}$fabric -max $budget(ahb) $ahb_out
+set_output_delay {*}$fabric -min 0 $ahb_out
+
+# scan, chains 0 to 67 on the core clock and chain 68 on the fabric clock
+set core_scan_in [get_ports scan_en]
+set core_scan_out {}
+for {set chain 0} {$chain < 68} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max $budget(core_in) $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max $budget(core_out) $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$fabric -max $budget(core_in) [get_ports {scan_in[68]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[68]}]
+set_output_delay {*}$fabric -max $budget(core_out) [get_ports {scan_out[68]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[68]}]
+
+# RESETS
+# Both resets are asserted asynchronously outside and only reach the first stage of their synchronizers.
+# Bound the wire to one core clock period, so that the synchronizer alone settles the level.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
+# The synchronizer's first stage samples an asynchronous level, so there is no hold relation to check.
+set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
+
+# CLOCK CROSSINGS
+# The AHB request and acknowledge, the reset state of each domain and the held address, data and read data
+# cross between the asynchronous clocks. Each bit lands in a two-stage synchronizer or is held stable until
+# a synchronized handshake bit has passed both stages. Bound every crossing wire to one core clock period,
+# so that the held words have settled before the handshake bit that releases them can be seen.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+# The receiving clock has no phase relation to the sender, so a hold check between them means nothing.
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]

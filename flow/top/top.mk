@@ -1,0 +1,97 @@
+TOP_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+TOP_ROOT := $(abspath $(TOP_DIR)/../..)
+include $(TOP_ROOT)/tools/tools.mk
+
+# SETTINGS
+TOP_VARIANT ?= base
+TOP_WORK ?= $(TOP_ROOT)/build/flow-top
+TOP_THREADS ?= 4
+TOP_SDC := $(TOP_ROOT)/constraints/tsd_top.sdc
+TOP_SLICE_FILE_LIST ?= $(TOP_ROOT)/rtl/slice.f
+TOP_FILE_LIST ?= $(TOP_ROOT)/rtl/top.f
+TOP_VIEWS_DIR ?= $(TOP_ROOT)/build/views
+TOP_SLICE_LEF ?= $(TOP_VIEWS_DIR)/tsd_slice.lef
+TOP_SLICE_SLOW_LIB ?= $(TOP_VIEWS_DIR)/tsd_slice_slow.lib
+TOP_SLICE_FAST_LIB ?= $(TOP_VIEWS_DIR)/tsd_slice_fast.lib
+TOP_SYNTH_DIR = $(TOP_WORK)/synth/$(TOP_VARIANT)
+TOP_RESULTS = $(TOP_WORK)/results/asap7/tsd_top/$(TOP_VARIANT)
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/tsd_top/$(TOP_VARIANT)
+TOP_NETLIST = $(TOP_RESULTS)/1_synth.v
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# The flow is told that its own synthesis results are up to date, so each call starts from the netlist
+# made here. A new netlist removes the flow's first database, which the flow then rebuilds from it.
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) \
+  NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
+  TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_SLOW_LIB=$(TOP_SLICE_SLOW_LIB) TOP_SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB) \
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: top-synth top-floorplan top-place top-ci-early top-timing top-congestion top-ir top-floorplan-image top-placed-image
+
+# SYNTHESIS
+# The partitions stay tsd_slice instances, timed by their slow view.
+top-synth: $(TOP_NETLIST)
+
+TOP_SOURCES = $(foreach file,$(shell grep -hv '^ *[#/]' $(TOP_SLICE_FILE_LIST) $(TOP_FILE_LIST) 2>/dev/null),\
+  $(if $(filter /%,$(file)),$(file),$(TOP_ROOT)/$(file)))
+
+$(TOP_NETLIST): $(TOP_SLICE_FILE_LIST) $(TOP_FILE_LIST) $(TOP_SOURCES) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB)
+	mkdir -p $(TOP_SYNTH_DIR)
+	cd $(TOP_ROOT) && $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl -top tsd_top -f $(TOP_SLICE_FILE_LIST) -f $(TOP_FILE_LIST) \
+	  -blackbox tsd_slice -sdc $(TOP_SDC) -o $(TOP_SYNTH_DIR)/tsd_top.v -reports $(TOP_SYNTH_DIR) \
+	  $(foreach lib,$(SYNTH_LIBS) $(TOP_SLICE_SLOW_LIB),-lib $(lib)) $(foreach lef,$(SYNTH_LEFS) $(TOP_SLICE_LEF),-lef $(lef)) \
+	  -dont_use "$(TOP_DONT_USE)" -threads $(TOP_THREADS) > $(TOP_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(TOP_SYNTH_DIR)/synth.log; exit 1; }
+	cat $(TOP_SYNTH_DIR)/cell_counts.txt
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOP_SYNTH_DIR)/tsd_top.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SYNTH_DIR)/tsd_top.v $@
+	rm -f $(TOP_RESULTS)/1_synth.odb
+
+# FLOORPLAN AND PLACEMENT
+# The router's database is read by itself alone, so each stage is also written as DEF for pictures and
+# for sign-off.
+define top_def
+	rm -f $(TOP_RESULTS)/$(1).odb.def
+	$(TOP_FLOW) $(1).odb.def
+	mv $(TOP_RESULTS)/$(1).odb.def $(TOP_RESULTS)/$(1).def
+endef
+
+top-floorplan: $(TOP_NETLIST)
+	$(TOP_FLOW) floorplan
+	$(call top_def,2_floorplan)
+
+top-place: $(TOP_NETLIST)
+	$(TOP_FLOW) place
+	$(call top_def,3_place)
+
+top-timing: top-place
+	STAGE=3_place REPORT_DIR=$(TOP_REPORTS) $(TOP_FLOW) run RUN_SCRIPT=$(TOP_DIR)/timing.tcl RUN_LOG_NAME_STEM=timing
+
+# CI
+# The early sign-off run reads the placed design, taps included.
+TOP_EARLY_INPUT = $(TOP_RESULTS)/3_place.def
+
+top-ci-early: top-place
+
+# PICTURES
+TOP_IMAGE = QT_QPA_PLATFORM=offscreen TOP_SLICE_LEF=$(TOP_SLICE_LEF) openroad -exit -no_init $(TOP_DIR)/image.tcl
+
+top-floorplan-image: top-floorplan
+	TOP_IMAGE_DEF=$(TOP_RESULTS)/2_floorplan.def TOP_IMAGE_POWER=true TOP_IMAGE=$(TOP_WORK)/top_floorplan.png $(TOP_IMAGE)
+
+top-placed-image: top-place
+	TOP_IMAGE_DEF=$(TOP_RESULTS)/3_place.def TOP_IMAGE_POWER=false TOP_IMAGE=$(TOP_WORK)/top_placed.png $(TOP_IMAGE)
+
+# CONGESTION
+# A global route of the placed design, its overflow by region and a map of it.
+top-congestion: top-place
+	STAGE=3_place REPORT_DIR=$(TOP_REPORTS) $(TOP_FLOW) run RUN_SCRIPT=$(TOP_DIR)/congestion.tcl RUN_LOG_NAME_STEM=congestion
+	python3 $(TOP_DIR)/congestion_map.py $(TOP_REPORTS)/congestion_map.csv $(TOP_WORK)/top_congestion.png
+
+# STATIC DROP
+# An estimate on the placed design, with the bumps of the power document as sources.
+top-ir: top-place
+	STAGE=3_place REPORT_DIR=$(TOP_REPORTS) $(TOP_FLOW) run RUN_SCRIPT=$(TOP_DIR)/ir.tcl RUN_LOG_NAME_STEM=ir
