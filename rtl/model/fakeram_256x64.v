@@ -1,0 +1,30 @@
+// Simulation model of the platform's 256 x 64 SRAM macro that overwrites on a write.
+module fakeram_256x64 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [63:0] rd_out;
+  input      [7:0]  addr_in;
+  input             we_in;
+  input      [63:0] wd_in;
+  input             clk;
+  input             ce_in;
+
+  reg [63:0] memory [0:255];
+
+  // A write returns the old word, as the platform model does. The read word
+  // is held while ce_in is low, where the macro would give an unknown value.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
