@@ -1,0 +1,45 @@
+# Rodna-TSD: translation sharer directory, tsd_top with eight tsd_slice partitions
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(ROOT)/build
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
+
+include $(ROOT)/tools/tools.mk
+include $(ROOT)/tools/equivalence.mk
+include $(ROOT)/flow/slice/slice.mk
+include $(ROOT)/flow/top/top.mk
+-include $(ROOT)/model/model.mk
+
+.PHONY: help ci ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan
+
+help:
+	@echo "make ci        the checks that run on every landing (see README)"
+	@echo "make model     the Murphi protocol models"
+	@echo "make signoff   both levels from a clean checkout to GDS, then sign-off"
+
+# CI
+# Each step is one check; scripts/ci.sh runs them and counts the results.
+ci:
+	bash $(ROOT)/scripts/ci.sh
+
+ci-function:
+	$(SIGNOFF) run signoff/tsd_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top-function
+	$(SIGNOFF) run signoff/tsd_slice.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-slice-design
+
+ci-slice-flow: slice-ci
+
+ci-equivalence: slice-ci
+	$(call prove_equal,tsd_slice,$(ROOT)/rtl/slice.f,$(SLICE_RESULTS)/3_3_place_gp.odb,$(realpath $(BUILD))/$(EQUIV_FOLDER),core_clk)
+
+EQUIV_FOLDER ?= equivalence/tsd_slice
+
+ci-early: slice-ci top-ci-early
+	$(MAKE) -f $(ROOT)/Makefile $(SLICE_RESULTS)/3_3_place_gp.def
+	$(SIGNOFF) run signoff/tsd_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-slice-early
+	$(SIGNOFF) run signoff/tsd_top.toml --early $(TOP_EARLY_INPUT) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top-early
+
+ci-floorplan: slice-ci
+	$(MAKE) -f $(ROOT)/Makefile $(SLICE_RESULTS)/3_3_place_gp.def
+	python3 $(ROOT)/scripts/check_floorplan.py --layout $(SLICE_RESULTS)/3_3_place_gp.def \
+	  --config $(ROOT)/flow/slice/config.mk --chains $(SLICE_RESULTS)/scan_chains.txt

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Runs the landing checks one by one and counts them; a step that can't run fails.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass  $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - started)) s), last lines of build/ci/$name.log:"
+    tail -n 15 "build/ci/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# The floorplan check must reject a layout whose clock pin has left its layer.
+floorplan_rejects_bad_layout() {
+  local results=build/flow-slice/results/asap7/tsd_slice/base
+  sed '/^    - core_clk + NET core_clk/,/;/s/LAYER M4/LAYER M3/' "$results/3_3_place_gp.def" > build/ci/bad_pins.def
+  if python3 scripts/check_floorplan.py --layout build/ci/bad_pins.def --config flow/slice/config.mk \
+    --chains "$results/scan_chains.txt" > build/ci/bad_pins.out; then
+    return 1
+  fi
+  grep '^FAIL  pins_layers' build/ci/bad_pins.out
+}
+
+# The proof must fail on a netlist with one AND gate turned into an OR gate.
+equivalence_rejects_bad_netlist() {
+  if make ci-equivalence EQUIV_DAMAGE='0,/AND2x2_ASAP7_75t_L /s//OR2x2_ASAP7_75t_L /' EQUIV_FOLDER=equivalence/damaged; then
+    return 1
+  fi
+  grep 'NOT-EQUIVALENT' build/equivalence/damaged/equivalence.log
+}
+
+step function make ci-function
+step slice_flow make ci-slice-flow
+step equivalence make ci-equivalence
+step early make ci-early
+step floorplan make ci-floorplan
+step floorplan_bad_input floorplan_rejects_bad_layout
+step equivalence_bad_input equivalence_rejects_bad_netlist
+
+echo
+if ((failed)); then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+((failed == 0))
