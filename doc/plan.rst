@@ -283,7 +283,38 @@ queues of 8 words: 8 x 8 x 93 = 5,952 flops there, 2 x 8 x 93 = 1,488 in the
 request port buffers and about 8 x 290 = 2,320 in the hub's link registers.
 We therefore set the dispatch queues to 4 words, since the slice's input
 queue of 4 words also buffers and a slice's credit loop needs only three.
-That removes 2,976 flops. The first synthesis of the top measures the rest.
+That removes 2,976 flops.
+
+The first syntheses measured the following (runs slice-01-synth and
+top-02-place).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned
+     - synthesized
+     - flops
+   * - ``tsd_slice`` at ``PENDING_ENTRIES`` = 24
+     - 24,000
+     - 17,484
+     - 5,218
+   * - ``tsd_top`` (own logic)
+     - 15,000
+     - 41,388
+     - 10,274
+   * - placed (8 x slice + top)
+     - 207,000
+     - 181,260
+     -
+
+No accepted pending-table size brings the slice to its plan, so we took the
+nearest, 24. The top is 2.8 times its estimate. Most of it is storage that
+the plan requires but did not count: every slice link is registered at both
+ends, and the hub end of each link holds 843 flops (request, two multicast
+staging words of 142 bits, completion staging and acknowledgment
+delivery). The top stays under the size check's bar of 45,000 cells. We add
+no logic to reach a size and remove none that the function needs.
 
 Pending table size
 ~~~~~~~~~~~~~~~~~~
@@ -345,10 +376,15 @@ Outline
 The outline is an L with the notch at the lower right, which belongs to the
 mesh stop. The chip team places the mesh stop first.
 
-* width: 2 x 190 um (partitions) + 130 um (spine) = 510 um
-* height: 4 x (95 um band + 5 um channel) + 55 um foot = 455 um
-* notch: 190 x 30 um, under the right column
-* area: 510 x 455 - 190 x 30 = 226,350 um2
+All positions and sizes are multiples of 0.192 um, the common pitch of the
+M4 and M6 pin tracks and the M5 and M7 tracks along the spine.
+
+* width: 2 x 1.728 um (margins) + 2 x 190.08 um (partitions) + 129.6 um
+  (spine) = 513.216 um
+* height: 55.104 um foot + 4 x 95.04 um bands + 3 x 5.184 um channels +
+  1.704 um margin = 452.52 um
+* notch: 191.808 x 30.24 um, under the right column
+* area: 513.216 x 452.52 - 191.808 x 30.24 = 226,440 um2
 
 All four pairs sit above the notch, so the spine stays straight and every
 pair is symmetric about it. This removes the jog that a pair beside the notch
@@ -368,10 +404,9 @@ The partition is 190.08 um wide and 95.04 um tall, which is 1:2.
 
 The pairs are placed as four bands, with the left copy in R0 and the right
 copy in MY. Slice ``2k`` is the left copy of band ``k`` and slice ``2k+1`` the
-right copy. Band 0 is at the top, farthest from the notch. Each band has a
-channel below it of 4.992 um, so that every band origin stays on the
-0.192 um grid (band pitch 100.032 um). Channels are at most 12 um by
-requirement.
+right copy. Band 0 is at the top, farthest from the notch. The channels
+between bands are 5.184 um (27 x 0.192 um, band pitch 100.224 um), against
+the limit of 12 um, and band ``k`` starts at y = 55.104 + (3 - k) x 100.224 um.
 
 Inside the partition the SRAMs stand at the outer edge in four columns of two
 macros, 4 x 16.72 = 67 um wide and 2 x 42 = 84 um tall. The tag SRAMs of the
@@ -415,11 +450,18 @@ of its signal lanes.
 Foot, strip and notch
 ~~~~~~~~~~~~~~~~~~~~~
 
-The foot of the L, below the lowest band, is 55 um tall. Its left part,
-320 x 55 um, holds the hub (port buffers, router, dispatch queues, output
-arbiter and tracker). Its right part is the notch, 30 um tall, with a strip of
-top logic 25 um tall above it, so that both inner edges of the notch face the
-hub.
+The foot of the L, below the lowest band, is 55.104 um tall. Its right part
+is the notch, 30.24 um tall, with a strip of top logic 24.864 um tall above
+it, so that both inner edges of the notch face top logic.
+
+The plan put the hub (port buffers, router, dispatch queues, output arbiter
+and tracker) in the foot. The first placements showed that the hub belongs
+in the middle of the spine instead. Left free, the placer put the hub's
+registers near x = 272 um, y = 217 um, where the links to all eight slices
+are shortest. Held in the foot and the strip, the worst slack fell to
+-730 ps and global routing overflowed across the spine, the foot and the
+strip (run top-03-hub-foot). The foot now holds the mesh port registers and
+their buffers, and the spine holds the hub.
 
 * The multicast and completion ports have 2 x 194 + 34 = 422 wires. They
   cross into the strip on M4 and M6.
