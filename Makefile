@@ -7,6 +7,7 @@ SIGNOFF_CORES ?= 4
 
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/tools/equivalence.mk
+include $(ROOT)/tools/simulation.mk
 include $(ROOT)/flow/slice/slice.mk
 include $(ROOT)/flow/top/top.mk
 -include $(ROOT)/model/model.mk

@@ -30,3 +30,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched in the layout"
+
+# Own checks, each seen to fail on a planted fault
+[[fault]]
+patch = "tests/faults/fourstate_dir_ready.patch"
+command = "make fourstate"
+says = "FOURSTATE FAIL"
