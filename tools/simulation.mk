@@ -14,3 +14,26 @@ fourstate:
 	cd $(SIM_ROOT) && $(SIM_EXE) sim -f build/fourstate/files.f --top tsd_fourstate_tb > build/fourstate/fourstate.log 2>&1; \
 	  status=$$?; grep '^FOURSTATE' build/fourstate/fourstate.log; \
 	  test $$status = 0 && grep -q '^FOURSTATE PASS' build/fourstate/fourstate.log
+
+.PHONY: scan-shift-slice
+
+# Shift through every chain of the slice's final netlist, with cell models
+# written from the slow Liberty files.
+SCAN_CELL_LIBS = $(foreach vt,LVT SLVT,$(wildcard \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+
+$(SIM_ROOT)/build/scan/cells.v: $(SCAN_CELL_LIBS)
+	mkdir -p $(dir $@)
+	$(SYNTH_EXE) models $(foreach lib,$^,--lib $(lib)) -o $@ > $(dir $@)/models.log 2>&1
+
+scan-shift-slice: $(SIM_ROOT)/build/scan/cells.v
+	cd $(SIM_ROOT) && $(SIM_EXE) sim build/scan/cells.v tests/models/ICGx1_ASAP7_75t_L.v rtl/model/fakeram_256x64.v \
+	  $(SLICE_RESULTS)/6_final.v tb/tsd_scan_shift_tb.sv --top tsd_scan_shift_tb \
+	  $$(awk '{count[$$1]++} END {for (chain in count) printf "+length_%d=%d ", chain, count[chain]}' $(SLICE_RESULTS)/scan_chains.txt) \
+	  > build/scan/slice.log 2>&1; \
+	  status=$$?; grep '^SCAN' build/scan/slice.log | tail -3; \
+	  test $$status = 0 && grep -q '^SCAN PASS' build/scan/slice.log
