@@ -641,8 +641,9 @@ protocol): 35 bits, ``[34]`` parity (even over ``[34:0]``), ``[33:32]`` type
 holds ``[31:26]`` address, ``[25:18]`` token, ``[17]`` accept, ``[16]``
 error, ``[15:0]`` argument.
 
-Each slice registers the ring word and passes it on in the next cycle, so a
-word comes back nine cycles after it left. A slice that receives a word with
+Each slice registers the ring word at its input pin and again at its
+output, so a word spends two cycles in each slice and comes back about 17
+cycles after it left. The exact count is free. A slice that receives a word with
 bad parity or an illegal type passes on a command word with the error bit
 set, argument ``0xE001``, and good parity.
 
