@@ -579,6 +579,15 @@ A reset of the fabric domain alone changes nothing in the core domain. A
 reset of the core domain alone makes AHB-Lite accesses that need it end with
 an error response (see Registers).
 
+Each reset is taken through a synchronizer, so inside the directory it ends
+on the third rising edge of its clock after the port rises. For the
+AHB-Lite slave the fabric reset therefore ends at the fourth rising edge of
+``fab_clk`` after ``fab_rst_n`` rises: that is the first edge at which an
+address phase is taken. The master must keep the bus idle until then, as a
+master reset by ``fab_rst_n`` through a synchronizer of the same depth does.
+``ahb_hreadyout`` is high throughout the reset, as AHB-Lite requires, so an
+address phase given earlier is lost with an OKAY response.
+
 Registers
 ---------
 
