@@ -213,11 +213,15 @@ for 1 GiB. Low vpn bits below the page size are ignored.
 
 * slice ``= page[2:0] ^ page[5:3] ^ ... ^ page[35:33]`` (XOR of the twelve
   3-bit groups)
-* set index ``= page[7:0] ^ page[15:8] ^ page[23:16] ^ page[31:24] ^ {4'b0, page[35:32]}``
+* set index ``= page[7:0] ^ page[15:8] ^ page[23:16] ^ page[31:24] ^ {page[35:32], page[35:32]}``
 * stored tag ``= page[35:8]``
 
 The page number is recovered from the tag and set index as
-``page[7:0] = set ^ tag[7:0] ^ tag[15:8] ^ tag[23:16] ^ {4'b0, tag[27:24]}``.
+``page[7:0] = set ^ tag[7:0] ^ tag[15:8] ^ tag[23:16] ^ {tag[27:24], tag[27:24]}``.
+
+The top four bits enter the set index twice, so that its parity differs from
+that of the slice number. Were every page bit folded once into both, their
+parities would be equal and each slice could use only 128 of its 256 sets.
 
 Fills, hints and invalidations carry the size of the page mapping, never the
 size of a split TLB entry. A core that holds pieces of a larger mapping is
@@ -478,7 +482,7 @@ extra invalidations.
 Pending table and parking
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each slice has ``PENDING_ENTRIES`` pending entries (16). Every fill, hint and
+Each slice has ``PENDING_ENTRIES`` pending entries (24, accepted from 8 to 24). Every fill, hint and
 invalidation by address reserves one entry when it is accepted in S0. A
 request whose slice has no free entry waits in the slice's input queue.
 

@@ -52,7 +52,7 @@ module tsd_slice_input_queue (
     endcase
   end
 
-  wire [7:0] set = page[7:0] ^ page[15:8] ^ page[23:16] ^ page[31:24] ^ {4'd0, page[35:32]};
+  wire [7:0] set = page[7:0] ^ page[15:8] ^ page[23:16] ^ page[31:24] ^ {page[35:32], page[35:32]};
 
   wire is_fill = opcode == 3'd1;
   wire is_hint = opcode == 3'd2;

@@ -65,7 +65,6 @@ module tsd_output_arbiter (
   assign tracker_take = grant_first[8] | grant_second[8];
 
   // PORT ASSIGNMENT
-  // The first choice goes to port 0 when it has credit, else to port 1.
   assign select0 = port0_ready ? grant_first : {SOURCES{1'b0}};
   assign select1 = port0_ready ? grant_second : grant_first;
 

@@ -36,7 +36,6 @@ module tsd_round_robin_two #(
   assign grant_second = allow_second ? pick_second : {SOURCES{1'b0}};
 
   // POINTER UPDATE
-  // The pointer moves to just above the last requester served.
   wire second_granted = |grant_second;
 
   assign above_last[0] = 1'b0;

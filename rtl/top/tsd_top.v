@@ -53,6 +53,7 @@ module tsd_top (
   wire core_reset_sync_n;
   wire fab_reset_n;
   wire core_reset_n;
+  wire core_state_n;
   wire epoch;
   wire core_ready;
 
@@ -72,14 +73,15 @@ module tsd_top (
     .core_clk          (core_clk),
     .core_reset_sync_n (core_reset_sync_n),
     .mesh_ready        (mesh_ready),
-    .fabric_reset_n    (fab_rst_n),
+    .fabric_reset_n    (fab_reset_n),
     .core_reset_n      (core_reset_n),
+    .core_state_n      (core_state_n),
     .epoch             (epoch)
   );
 
   tsd_sync u_core_state_sync (
     .clk      (fab_clk),
-    .data_in  (core_reset_n),
+    .data_in  (core_state_n),
     .data_out (core_ready)
   );
 
