@@ -96,7 +96,8 @@
    "+test=page_size",
    "+test=parity",
    "+test=random +seed=3"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "tb/tsd_ref_model.sv",

@@ -74,7 +74,8 @@
   "instance": "dut.u_slice0",
   "plusargs": [
    "+test=workload"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/interface.rst",
  "model": "tb/tsd_ref_model.sv",
