@@ -453,6 +453,13 @@ read of the page table entry finds it unchanged. An invalidation for that
 translation that reaches the core between the fill request and the fill
 completion cancels it.
 
+Each set keeps three pseudo-LRU bits ``b[2:0]``, zero after reset. The victim
+of a full set is way ``b[1]`` when ``b[0]`` is 0, else way ``2 + b[2]``.
+Only a fill changes the bits, for the way ``w`` that it hits or takes:
+``b[0]`` becomes 1 for ways 0 and 1 and 0 for ways 2 and 3; way 0 sets
+``b[1]`` and way 1 clears it; way 2 sets ``b[2]`` and way 3 clears it. The
+other bits keep their value. Invalidations and hints leave the bits alone.
+
 Eviction hint
 ~~~~~~~~~~~~~
 
@@ -600,7 +607,10 @@ The AHB-Lite slave decodes ``ahb_haddr[11:0]`` and takes 32-bit accesses only
 ``ahb_hmastlock`` are ignored. An access with another size, to an address
 not listed, or to a core-domain register while the core domain is in reset,
 gets the two-cycle ERROR response. Core-domain registers take a wait state
-of about 12 ``fab_clk`` cycles for the crossing.
+of about 12 ``fab_clk`` cycles for the crossing. A read of ``RING_CMD``
+returns zero and sends nothing on the ring. A write to a read-only register
+is ignored and ends OKAY. ``ahb_hrdata`` changes only at the edge that
+raises ``ahb_hreadyout`` to end a read, and holds its value otherwise.
 
 .. list-table::
    :header-rows: 1
