@@ -157,7 +157,7 @@ is kept in the README's results.
        TLB entry of that mapping. Hints never park, so a hint that passes a
        parked fill of the same core can only leave it over-recorded.
      - ``+test=ordering`` (hint and fill of one core),
-       model/tsd_pipeline.m
+       model/tsd_messages.m
    * - S3
      - A core-domain reset alone clears the sharer record while the cores'
        TLBs stay full. Later invalidations miss cores that still hold the
@@ -198,3 +198,26 @@ is kept in the README's results.
        the 500-cycle acknowledgment bound. The epoch remains as a second
        guard.
      - ``+test=core_reset`` (two resets in succession), model/tsd_messages.m
+   * - F1
+     - Found by model/tsd_messages.m. A core holds one piece of a mapping,
+       sends a fill for another piece, drops the first piece and sends a hint
+       on the same port. The hint clears the bit that the fill has just set,
+       the fill completes, and a later invalidation misses while the core
+       uses the translation.
+     - high
+     - A fill that has not completed counts as an entry of its mapping, so
+       no hint for that mapping is sent while it is outstanding
+       (*Interface specification*, Eviction hint).
+     - ``make model`` (messages_ordering, and the mutation run with the rule
+       off); the directed bench case ``hint_during_fill`` is open
+   * - F2
+     - Found by model/tsd_messages.m. A fill lost in a core reset never
+       completes, and an old completion could match a reissued request that
+       reused its transaction number.
+     - medium
+     - At a core-domain reset every requester abandons its outstanding
+       fills and invalidations, reissues them with new transaction numbers
+       and ignores completions of abandoned ones (*Interface
+       specification*, Resets).
+     - ``make model`` (messages_reset); the directed bench case
+       ``fill_lost_in_reset`` is open

@@ -465,7 +465,11 @@ Eviction hint
 
 A hint clears the core's bit in a hit way. When no sharer is left the way is
 made invalid. A miss changes nothing. A hint sends no completion. A core may
-send a hint only after it has dropped its last TLB entry of that mapping.
+send a hint only after it has dropped its last TLB entry of that mapping. A
+fill that has not completed counts as an entry of its mapping, so a core
+sends no hint for a mapping while a fill of it is outstanding. Otherwise the
+hint can clear the bit that the fill has just set, and the fill then
+completes with nobody recorded.
 
 Invalidation by address
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -570,8 +574,10 @@ Resets
 The core domain is also reset while ``mesh_ready`` is low, since a reset of
 the mesh stop alone loses acknowledgments and credits. A fall of
 ``mesh_ready`` is handled exactly as an assertion of ``core_rst_n`` that lasts
-until ``mesh_ready`` rises, and at least 16 cycles. Requesters must reissue
-every invalidation whose completion was lost to a reset.
+until ``mesh_ready`` rises, and at least 16 cycles. At a core-domain reset
+every requester abandons its outstanding fills and invalidations, since
+their completions may be lost. It reissues them with new transaction
+numbers and ignores any completion of an abandoned one.
 
 After the core domain leaves reset:
 
