@@ -1,20 +1,23 @@
 # MODE
+# Sign-off names the mode. The layout flow names none and gets the functional
+# clock with scan_en left free, so that its hold repair covers the shift
+# paths as well.
 if {[info exists ::SIGNOFF_MODE]} {
   set slice_mode $::SIGNOFF_MODE
-} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+} elseif {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
   set slice_mode $::env(SIGNOFF_MODE)
 } else {
-  set slice_mode func
+  set slice_mode flow
 }
-if {$slice_mode ni {func shift}} {
+if {$slice_mode ni {func shift flow}} {
   error "tsd_slice.sdc: unknown mode $slice_mode"
 }
 
 # CORE CLOCK
-if {$slice_mode eq "func"} {
-  create_clock -name core_clk -period 1176 [get_ports core_clk]
-} else {
+if {$slice_mode eq "shift"} {
   create_clock -name core_clk -period 10000 [get_ports core_clk]
+} else {
+  create_clock -name core_clk -period 1176 [get_ports core_clk]
 }
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
@@ -29,7 +32,15 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # SCAN ENABLE
 # Scan enable is a static test control, held low in func and high in shift.
-set_case_analysis [expr {$slice_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+if {$slice_mode ne "flow"} {
+  set_case_analysis [expr {$slice_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+} elseif {![info exists ::env(SLICE_VIEWS)]} {
+  # scan_en only switches with the clock at the shift period, where sign-off
+  # times its setup. Against the functional period the flow would buffer and
+  # upsize its tree for nothing. Hold stays timed, and the timing views keep
+  # the setup arcs for the top's shift mode.
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # BOUNDARY LOADS
 set_load 10 [all_outputs]
@@ -40,7 +51,7 @@ if {![info exists ::env(SLICE_VIEWS)]} {
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-if {$slice_mode eq "func"} {
+if {$slice_mode ne "shift"} {
   set input_outside 800
   set output_outside 800
 } else {

@@ -25,21 +25,29 @@ if {$chain_length > $chain_limit} {
   error "scan_stitch.tcl: chains of $chain_length flops are over the limit of $chain_limit"
 }
 
-# Ports may have gained a buffer in placement. Scan data goes in behind the
-# input buffer, and a scan output that was tied low gives up its tie cell.
-proc scan_input_net {block port} {
+# PORT BUFFERS
+# The scan ports get their buffers here, since the flow buffered the ports
+# before the chains existed. A scan output that was tied low gives up its tie
+# cell first.
+proc scan_port_buffer {block port name} {
+  set bterm [$block findBTerm $port]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master $name]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {[$box xMin] - [$master getWidth] - 2 * [$master getHeight]}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc scan_input_net {block port name} {
   set net [[$block findBTerm $port] getNet]
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [string match BUF* [$master getName]] && [llength [$net getITerms]] == 1} {
-      foreach out [[$iterm getInst] getITerms] {
-        if {[$out isOutputSignal]} {
-          return [$out getNet]
-        }
-      }
-    }
-  }
-  return $net
+  set buffer [scan_port_buffer $block $port $name]
+  set inner [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  return $inner
 }
 
 proc release_output {block port} {
@@ -63,6 +71,15 @@ proc release_output {block port} {
   return $bterm
 }
 
+proc scan_output_buffer {block port name} {
+  set bterm [release_output $block $port]
+  set buffer [scan_port_buffer $block $port $name]
+  set outer [odb::dbNet_create $block ${name}_net]
+  $bterm connect $outer
+  [$buffer findITerm Y] connect $outer
+  return [$buffer findITerm A]
+}
+
 proc output_net {inst} {
   set net [[$inst findITerm QN] getNet]
   if {$net eq "NULL"} {
@@ -84,7 +101,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set order [concat [lsort -integer -decreasing -index 1 $upper] [lsort -integer -index 1 $lower]]
 
   # STITCH
-  set previous [scan_input_net $block "scan_in\[$chain\]"]
+  set previous [scan_input_net $block "scan_in\[$chain\]" scan_in_buffer_$chain]
   set position 0
   foreach entry $order {
     set inst [lindex $entry 0]
@@ -93,7 +110,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous [output_net $inst]
     incr position
   }
-  [release_output $block "scan_out\[$chain\]"] connect $previous
+  [scan_output_buffer $block "scan_out\[$chain\]" scan_out_buffer_$chain] connect $previous
 }
 close $listing
 puts "scan_stitch.tcl: $flop_count scan flops in $chain_count chains of up to $chain_length"

@@ -41,3 +41,8 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+[[allow]]
+what = "unread_input"
+names = ["ack_data[5]", "ack_data[6]", "ack_data[7]", "ack_data[8]", "ack_data[21]", "ack_data[22]", "ack_data[23]", "ack_data[24]"]
+reason = "slice and epoch fields of the two acknowledgment records: the top routes each record by its slice and drops stale epochs, so the slice reads only entry and count (Acknowledgment record)"

@@ -45,7 +45,10 @@ export SLICE_SHARER_CHANNEL = 17.28
 
 # POWER GRID
 export PDN_TCL = $(SLICE_FLOW_DIR)/pdn.tcl
-export SLICE_M5_STRAP_PITCH = 5.4
+# M5 straps every 2.7 um, twice the first grid's density. At 5.4 um the
+# static drop reached 0.46% on VDD and 0.50% on VSS, in the channels beside
+# the SRAM columns and at the SRAMs' own pins, against 0.4%.
+export SLICE_M5_STRAP_PITCH = 2.7
 export SLICE_M6_STRAP_PITCH = 5.4
 export SLICE_M6_STRAP_OFFSET = 0.513
 export SLICE_M6_STRAP_WIDTH = 0.288
@@ -59,7 +62,24 @@ export SCAN_STITCH_TCL = $(PROJECT_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export SCAN_CHAIN_MAX = 1000
 
+# CLOCK TREE
+# Timing is repaired in POST_CTS_TCL, once the SDC has been read again
+# against the built tree.
+export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(SLICE_FLOW_DIR)/post_cts.tcl
+export SCAN_REORDER_TCL = $(PROJECT_DIR)/scripts/scan_reorder.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# REPAIR
+# Hold inside the slice reads a few ps worse in flat timing of the whole
+# design than in the slice alone, so hold repair keeps 10 ps in hand.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
+
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
+
+# ASAP7 has no antenna rules.
+export SKIP_ANTENNA_REPAIR = 1

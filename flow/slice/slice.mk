@@ -29,7 +29,8 @@ SLICE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(SLICE_NETLIST) \
   -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
 
-.PHONY: slice-synth slice-floorplan slice-place slice-timing slice-ci slice-def slice-views slice-image
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-grt slice-route slice-final slice-timing slice-ci \
+  slice-def slice-views slice-image slice-targets slice-signoff
 
 # SYNTHESIS
 slice-synth: $(SLICE_NETLIST)
@@ -69,6 +70,25 @@ slice-place: $(SLICE_RESULTS)/1_2_yosys.v
 $(SLICE_RESULTS)/3_3_place_gp.odb $(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/1_2_yosys.v
 	$(SLICE_FLOW) $@
 
+# CLOCK TREE AND ROUTING
+slice-cts: $(SLICE_RESULTS)/1_2_yosys.v
+	$(SLICE_FLOW) cts
+
+# Global routing alone, to judge congestion and timing before the detailed
+# routing.
+slice-grt: $(SLICE_RESULTS)/1_2_yosys.v
+	$(SLICE_FLOW) grt
+
+slice-route: $(SLICE_RESULTS)/1_2_yosys.v
+	$(SLICE_FLOW) route
+
+$(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/1_2_yosys.v
+	$(SLICE_FLOW) $@
+
+# FINAL DATABASE AND GDS
+slice-final: $(SLICE_RESULTS)/1_2_yosys.v
+	$(SLICE_FLOW) finish
+
 SLICE_TIMING_STAGE ?= 3_place
 SLICE_TIMING_MODE ?= func
 
@@ -83,6 +103,22 @@ slice-timing: $(SLICE_RESULTS)/$(SLICE_TIMING_STAGE).odb
 	  grep -h '^tns\|^wns\|^worst slack\|utilization' \
 	    $(SLICE_LOGS)/timing_$(SLICE_TIMING_STAGE)_$(SLICE_TIMING_MODE)_$$corner.log; \
 	done
+
+# SLICE TARGETS
+# Utilization, threshold voltage share, the clock tree and the routing layers,
+# which sign-off does not judge, at each corner.
+SLICE_TARGETS_STAGE ?= 6_final
+
+slice-targets: $(SLICE_RESULTS)/$(SLICE_TARGETS_STAGE).odb
+	for corner in slow fast; do \
+	  STAGE=$(SLICE_TARGETS_STAGE) REPORT_CORNER=$$corner \
+	    $(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_ROOT)/scripts/slice_targets.tcl \
+	    RUN_LOG_NAME_STEM=targets_$(SLICE_TARGETS_STAGE)_$$corner > /dev/null || exit 1; \
+	done
+	status=0; for corner in slow fast; do \
+	  grep -h '^slice_targets' $(SLICE_LOGS)/targets_$(SLICE_TARGETS_STAGE)_$$corner.log; \
+	  grep -q '^slice_targets: pass' $(SLICE_LOGS)/targets_$(SLICE_TARGETS_STAGE)_$$corner.log || status=1; \
+	done; exit $$status
 
 # CI
 # The flow runs through global placement. The checks then fail on an
@@ -102,17 +138,30 @@ slice-def: $(SLICE_RESULTS)/3_place.def
 $(SLICE_RESULTS)/%.def: $(SLICE_RESULTS)/%.odb
 	STAGE=$* $(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_DIR)/write_def.tcl RUN_LOG_NAME_STEM=write_def
 
-slice-views: $(SLICE_RESULTS)/3_place.odb
+# The top times the slice by these views. They are written from the routed
+# database unless SLICE_VIEWS_STAGE names an earlier one.
+SLICE_VIEWS_STAGE ?= 6_final
+
+slice-views: $(SLICE_RESULTS)/$(SLICE_VIEWS_STAGE).odb
 	for corner in slow fast; do \
-	  STAGE=3_place VIEW_CORNER=$$corner VIEWS_DIR=$(SLICE_VIEWS_DIR) \
+	  STAGE=$(SLICE_VIEWS_STAGE) VIEW_CORNER=$$corner VIEWS_DIR=$(SLICE_VIEWS_DIR) \
 	    $(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 
-SLICE_IMAGE_STAGE ?= 3_place
+SLICE_IMAGE_STAGE ?= 6_final
+SLICE_IMAGE ?= $(SLICE_WORK)/slice_routed.png
 
 slice-image: $(SLICE_RESULTS)/$(SLICE_IMAGE_STAGE).def
-	STAGE=$(SLICE_IMAGE_STAGE) QT_QPA_PLATFORM=offscreen IMAGE=$(SLICE_WORK)/slice_placed.png \
+	STAGE=$(SLICE_IMAGE_STAGE) QT_QPA_PLATFORM=offscreen IMAGE=$(SLICE_IMAGE) \
 	  $(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_DIR)/image.tcl RUN_LOG_NAME_STEM=image OPENROAD_EXE=$(shell command -v openroad)
+
+# SIGN-OFF
+# The whole run by default. SLICE_SIGNOFF_ARGS can narrow it, for example to
+# --only layout,timing,decks,logic --out build/signoff/slice-layout.
+SLICE_SIGNOFF_ARGS ?=
+
+slice-signoff:
+	cd $(SLICE_ROOT) && signoff run signoff/tsd_slice.toml -j $(SLICE_THREADS) $(SLICE_SIGNOFF_ARGS)
 
 # The including Makefile keeps its own default goal.
 .DEFAULT_GOAL := $(SLICE_INCLUDER_GOAL)

@@ -7,15 +7,31 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The SDC is read without driving cells, which the timing model would
-# otherwise count into every arc.
-set ::env(SLICE_VIEWS) 1
-read_sdc $::env(SLICE_SDC)
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
-
+# The abstract is written before extraction, which leaves the wires out of
+# the database.
 file mkdir $::env(VIEWS_DIR)
-write_timing_model -corner $view_corner -library_name tsd_slice_$view_corner $::env(VIEWS_DIR)/tsd_slice_$view_corner.lib
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/tsd_slice.lef
 }
+
+# The SDC is read without driving cells, which the timing model would
+# otherwise count into every arc. From the tree on, the clock is propagated,
+# so the model carries the slice's insertion delay.
+set stage_number [string index $::env(STAGE) 0]
+if {$stage_number >= 4} {
+  set ::clock_tree_built 1
+}
+set ::env(SLICE_VIEWS) 1
+read_sdc $::env(SLICE_SDC)
+if {$stage_number >= 4} {
+  set_propagated_clock [all_clocks]
+}
+if {$stage_number >= 5 && $::env(STAGE) ne "5_1_grt"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/$::env(STAGE)_$::env(CORNERS).spef
+  read_spef $::env(OBJECTS_DIR)/$::env(STAGE)_$::env(CORNERS).spef
+} else {
+  estimate_parasitics -placement
+}
+
+write_timing_model -corner $view_corner -library_name tsd_slice_$view_corner $::env(VIEWS_DIR)/tsd_slice_$view_corner.lib
