@@ -25,7 +25,7 @@ ci:
 	bash $(ROOT)/scripts/ci.sh
 
 ci-function:
-	$(SIGNOFF) run signoff/tsd_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top-function
+	$(SIGNOFF) run signoff/tsd_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top-function
 	$(SIGNOFF) run signoff/tsd_slice.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-slice-design
 
 ci-slice-flow: slice-ci
@@ -35,7 +35,7 @@ ci-equivalence: slice-ci
 
 EQUIV_FOLDER ?= equivalence/tsd_slice
 
-ci-early: slice-ci top-ci-early
+ci-early: slice-ci top-ci-early $(SLICE_VIEWS_DIR)/tsd_slice_typ.lib
 	$(MAKE) -f $(ROOT)/Makefile $(SLICE_RESULTS)/3_3_place_gp.def
 	$(SIGNOFF) run signoff/tsd_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.def -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-slice-early
 	$(SIGNOFF) run signoff/tsd_top.toml --early $(TOP_EARLY_INPUT) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top-early
@@ -44,3 +44,10 @@ ci-floorplan: slice-ci
 	$(MAKE) -f $(ROOT)/Makefile $(SLICE_RESULTS)/3_3_place_gp.def
 	python3 $(ROOT)/scripts/check_floorplan.py --layout $(SLICE_RESULTS)/3_3_place_gp.def \
 	  --config $(ROOT)/flow/slice/config.mk --chains $(SLICE_RESULTS)/scan_chains.txt
+
+# SLICE VIEWS
+# The top is synthesized and timed against these. A clean checkout writes
+# them from the stage that SLICE_VIEWS_STAGE names (the routed slice unless
+# told otherwise; CI takes the placement).
+$(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB) $(SLICE_VIEWS_DIR)/tsd_slice_typ.lib &:
+	$(MAKE) -f $(ROOT)/Makefile slice-views

@@ -44,7 +44,7 @@ equivalence_rejects_bad_netlist() {
 step function make ci-function
 step slice_flow make ci-slice-flow
 step equivalence make ci-equivalence
-step early make ci-early
+step early make ci-early SLICE_VIEWS_STAGE=3_place
 step floorplan make ci-floorplan
 step floorplan_bad_input floorplan_rejects_bad_layout
 step equivalence_bad_input equivalence_rejects_bad_netlist

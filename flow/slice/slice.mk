@@ -143,7 +143,7 @@ $(SLICE_RESULTS)/%.def: $(SLICE_RESULTS)/%.odb
 SLICE_VIEWS_STAGE ?= 6_final
 
 slice-views: $(SLICE_RESULTS)/$(SLICE_VIEWS_STAGE).odb
-	for corner in slow fast; do \
+	for corner in slow fast typ; do \
 	  STAGE=$(SLICE_VIEWS_STAGE) VIEW_CORNER=$$corner VIEWS_DIR=$(SLICE_VIEWS_DIR) \
 	    $(SLICE_FLOW) run RUN_SCRIPT=$(SLICE_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done

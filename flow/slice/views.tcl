@@ -10,8 +10,20 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # The abstract is written before extraction, which leaves the wires out of
 # the database.
 file mkdir $::env(VIEWS_DIR)
+# The top places the odd slices in MY, so the abstract states that the
+# partition may be mirrored.
 if {$view_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/tsd_slice.lef
+  set lef_file $::env(VIEWS_DIR)/tsd_slice.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+  set channel [open $lef_file]
+  set text [read $channel]
+  close $channel
+  if {![regsub {(\n\s*CLASS BLOCK ;)} $text "\\1\n  SYMMETRY X Y ;" text]} {
+    error "views.tcl: no CLASS line in $lef_file"
+  }
+  set channel [open $lef_file w]
+  puts -nonewline $channel $text
+  close $channel
 }
 
 # The SDC is read without driving cells, which the timing model would
