@@ -113,4 +113,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [scan_output_buffer $block "scan_out\[$chain\]" scan_out_buffer_$chain] connect $previous
 }
 close $listing
+
+# The port buffers are new cells, so their supply pins are joined here.
+global_connect
 puts "scan_stitch.tcl: $flop_count scan flops in $chain_count chains of up to $chain_length"
