@@ -4,3 +4,10 @@ slice-02-place,tsd_slice,3_place,-0.078,-0.078,-0.005,0,,8201,"first placement; 
 slice-03-place-pe24,tsd_slice,3_place,-0.090,-0.123,-0.005,,,8967,"PENDING_ENTRIES 24 for comparison; same cfg_in paths fail"
 slice-04-early,tsd_slice,3_place,,,,,,,"early sign-off; needs [[timing.port]] entries for the slice budgets"
 slice-05-place,tsd_slice,3_place,0.115,0.000,-0.007,0,,9033,"24 entries, cfg_in registered at the pin; all setup met at placement"
+top-01-early,tsd_top,synth,,,,,,,"early sign-off of the top's SDC; shift-mode port loads raised to 10 fF"
+top-02-place,tsd_top,3_place,0.042,0.000,0.004,0,,6831,"L outline, bands, pins, mesh; hub placed mid-spine; global route without overflow"
+top-03-hub-foot,tsd_top,3_place,-0.730,-61.721,0.004,795466,,7101,"hub registers kept to the foot: 795k overflow; dropped"
+slice-06-cts,tsd_slice,4_cts,0.065,0.000,0.010,,,9170,"tree with SRAM clocks hung after it; scan_en setup off in the flow, hold margin 10 ps, chains stitched by leaf: 1,087 hold buffers"
+slice-07-route,tsd_slice,6_final,0.125,0.000,0.008,0,0,9216,"routed to GDS; SRAM clocks moved off gated leaves; sign-off layout groups pass but ir (0.50%)"
+slice-08-pdn,tsd_slice,6_final,0.109,0.000,0.009,0,0,9201,"M5 straps every 2.7 um: static drop 0.19%; flow figures, both corners extracted"
+slice-09-signoff,tsd_slice,6_final,0.115,0.000,0.009,0,0,9201,"whole sign-off run: all checks pass but mutants (40% and 55%) and the figure record, both pending"

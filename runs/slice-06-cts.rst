@@ -8,10 +8,11 @@ so that the port budgets count from the mean clock arrival of the built
 tree, and setup and hold are repaired at both corners in one pass with a
 hold margin.
 
-The first tree was built with the SDC as it stood, which held ``scan_en`` at
-0 in the flow, so the shift paths got no hold repair. Leaving ``scan_en``
-free timed them, but also timed ``scan_en`` itself against the functional
-period, and the worst path before repair was the clock gate enable::
+The SDC held ``scan_en`` at 0 in the flow as well, which would have left the
+shift paths without hold repair. It now leaves ``scan_en`` free when no mode
+is named, which is how the flow reads it. The first tree was repaired that
+way, and ``scan_en`` itself was then timed against the functional period.
+The worst path before repair was a clock gate's test enable::
 
   Startpoint: scan_en (input port clocked by core_clk)
   Endpoint: u_pending_table.gen_entry[3].u_entry.u_gate.u_cell

@@ -19,7 +19,8 @@ macro's edge at the end of a short row. The M5 strap pitch went from 5.4 to
 and halves the rail length between straps. The M6 straps, which are the
 partition's supply pins, stayed as they were, so the abstract and the
 top's grid do not change. In the same run the SRAM clock buffers moved next
-to the leaf drivers they copy, which keeps the net above them short.
+to the leaf drivers they copy, which keeps the net above them short, and
+the netlist was synthesized again from the RTL as it then stood.
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +28,9 @@ to the leaf drivers they copy, which keeps the net above them short.
    * - figure
      - M5 every 5.4 um (slice-07-route)
      - M5 every 2.7 um
+   * - cells after synthesis
+     - 17,484
+     - 17,532 (new RTL of the input queue and the multicast unit)
    * - static drop, VDD / VSS (sign-off)
      - 0.461% / 0.497%
      - 0.189% at worst

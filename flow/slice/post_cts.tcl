@@ -4,9 +4,9 @@ source $::env(SCAN_REORDER_TCL)
 # SRAM CLOCK PINS
 # Each SRAM gets a copy of the nearest leaf driver of the register tree, on
 # that driver's input net. The SRAM is then clocked one leaf level down, like
-# the registers, and its 25 fF pin loads no leaf net of theirs. Only leaves that reach core_clk through buffers
-# and an even number of inverters qualify: a leaf behind a clock gate would
-# stop the SRAM with it.
+# the registers, and its 25 fF pin loads no leaf net of theirs. Only leaves
+# that reach core_clk through buffers and an even number of inverters
+# qualify, since a leaf behind a clock gate would stop the SRAM with it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -95,7 +95,7 @@ foreach entry $::slice_sram_clocks {
   $sram_clock setSigType CLOCK
   [::slice_signal_pin $buffer output] connect $sram_clock
   $clock_pin connect $sram_clock
-  puts [format "post_cts.tcl: %s/clk on a %s beside %s (%.1f um away)" $sram_name [$master getName] \
+  puts [format "post_cts.tcl: %s/clk on a %s copied from %s, %.1f um away" $sram_name [$master getName] \
     [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
 }
 global_connect
