@@ -490,6 +490,13 @@ that finds the tracker full waits at the head of its port. Directory entries
 are not changed, so sharers may be over-recorded afterwards, which only costs
 extra invalidations.
 
+Slice rate
+~~~~~~~~~~
+
+A slice accepts at most one request every two cycles, since each request
+reads and then writes its single-port SRAMs. It sustains that rate while its
+output links have credit.
+
 Pending table and parking
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
