@@ -73,7 +73,18 @@
   "seconds": 40,
   "instance": "dut.u_slice0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=latency",
+   "+test=fill_full",
+   "+test=inv_only",
+   "+test=core_reset",
+   "+test=fab_reset",
+   "+test=both_resets +verilator+rand+reset+2 +verilator+seed+7",
+   "+test=mesh_reset",
+   "+test=ordering",
+   "+test=page_size",
+   "+test=parity",
+   "+test=random +seed=3"
   ],
   "timescale": "1ns/1ps"
  },

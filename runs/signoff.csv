@@ -1,0 +1,13 @@
+name,figure,value
+tsd_slice,cell_area_um2,3508.74
+tsd_slice,core_area_um2,17657
+tsd_slice,die_area_um2,18065.2
+tsd_slice,excepted_endpoints,0
+tsd_slice,exceptions,1
+tsd_slice,hold_slack_ns,0.009025
+tsd_slice,period_ns,1.176
+tsd_slice,power_mw,46.8029
+tsd_slice,setup_slack_ns,0.114967
+tsd_slice,synth_cells,17532
+tsd_slice,timed_endpoints,22554
+tsd_slice,wire_length_um,195790
