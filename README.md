@@ -60,7 +60,8 @@ Closed:
 - the full RTL at `PENDING_ENTRIES` = 24, the value in 8 to 24 nearest the
   planned slice size (run slice-01-synth);
 - the bench: 12 runs, 10 s of simulation, passing under the sign-off
-  command; mutants of `tsd_top` 30 of 30 and 19 of 20;
+  command; the mutation check of `tsd_top` catches 30 of 30 over all
+  modules and 19 of 20 in control logic;
 - the slice: routed, every sign-off check passes but the two below;
 - the top: placed, clock tree, routed to GDS with the slice GDS merged; flat
   timing of the nearest and farthest pair in both modes at both corners met
@@ -72,11 +73,13 @@ Closed:
 
 Open (each in `signoff/pending` with its figure, or listed here):
 
-- `tsd_slice:mutants`: the slice's own draw of mutants is caught at 40% and
-  55% against 85% and 70% in the last full run; the bench was then extended
-  (exact victims, all entries waiting) and the slice's draw is being run
-  again.
-- `tsd_slice:record`: `runs/signoff.csv` needs a whole run with `--record`.
+- `tsd_slice:mutants`: the slice's own draw catches 21 of 30 over all
+  modules (bar 85%) and 19 of 20 in control logic (bar 70%, passes). The
+  survivors are in the pending table's replay order and single entries'
+  acknowledgment terms.
+- `tsd_slice:record`: `runs/signoff.csv` holds the slice's layout, timing
+  and logic figures from a `--record` run with `--only`; no whole run has
+  compared them yet.
 - The top's sign-off: static IR drop 3.5% against its 1.6% share, and the
   checks after it; see `signoff/pending`.
 - The top's shift simulation through its own nine chains has not been run;
