@@ -1,22 +1,25 @@
 # MODE
+# Sign-off names the mode. The layout flow names none and gets the functional
+# clocks with scan_en left free, so that its hold repair covers the shift
+# paths of the chains as well.
 if {[info exists ::SIGNOFF_MODE]} {
   set top_mode $::SIGNOFF_MODE
-} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+} elseif {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
   set top_mode $::env(SIGNOFF_MODE)
 } else {
-  set top_mode func
+  set top_mode flow
 }
-if {$top_mode ni {func shift}} {
+if {$top_mode ni {func shift flow}} {
   error "tsd_top.sdc: unknown mode $top_mode"
 }
 
 # CLOCKS
-if {$top_mode eq "func"} {
-  create_clock -name core_clk -period 1176 [get_ports core_clk]
-  create_clock -name fab_clk -period 2500 [get_ports fab_clk]
-} else {
+if {$top_mode eq "shift"} {
   create_clock -name core_clk -period 10000 [get_ports core_clk]
   create_clock -name fab_clk -period 10000 [get_ports fab_clk]
+} else {
+  create_clock -name core_clk -period 1176 [get_ports core_clk]
+  create_clock -name fab_clk -period 2500 [get_ports fab_clk]
 }
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -setup 75 [get_clocks fab_clk]
@@ -28,18 +31,25 @@ set_timing_derate -late -cell_delay -net_delay 1.05
 
 # SCAN ENABLE
 # Scan enable is a static test control: held low for capture, high for shift.
-set_case_analysis [expr {$top_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+if {$top_mode ne "flow"} {
+  set_case_analysis [expr {$top_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+} else {
+  # scan_en switches only with the clocks at the shift period, where sign-off
+  # times its setup. Against the functional period the flow would size its
+  # buffer tree for nothing. Its hold stays timed.
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # DRIVERS AND LOADS
 # The mesh stop sits beside the notch, so its ports see 5 fF. Shift mode takes 10 fF on every port.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
-if {$top_mode eq "func"} {
+if {$top_mode ne "shift"} {
   set_load 5 [get_ports {req0_credit req1_credit ack_credit mc0_valid mc0_data[*] mc1_valid mc1_data[*] cpl_valid cpl_data[*]}]
 }
 
 # PORT BUDGETS
-if {$top_mode eq "func"} {
+if {$top_mode ne "shift"} {
   array set budget {request 410 core_in 470 multicast 470 core_out 530 ahb 1250}
 } else {
   array set budget {request 3000 core_in 3000 multicast 3000 core_out 3000 ahb 3000}
@@ -88,10 +98,10 @@ set_input_delay {*}$fabric -min 0 $ahb_in
 set_output_delay {*}$fabric -max $budget(ahb) $ahb_out
 set_output_delay {*}$fabric -min 0 $ahb_out
 
-# scan, chains 0 to 67 on the core clock and chain 68 on the fabric clock
+# scan, chains 0 to 71 on the core clock and chain 72 on the fabric clock
 set core_scan_in [get_ports scan_en]
 set core_scan_out {}
-for {set chain 0} {$chain < 68} {incr chain} {
+for {set chain 0} {$chain < 72} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
@@ -99,10 +109,10 @@ set_input_delay {*}$core -max $budget(core_in) $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max $budget(core_out) $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
-set_input_delay {*}$fabric -max $budget(core_in) [get_ports {scan_in[68]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[68]}]
-set_output_delay {*}$fabric -max $budget(core_out) [get_ports {scan_out[68]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[68]}]
+set_input_delay {*}$fabric -max $budget(core_in) [get_ports {scan_in[72]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[72]}]
+set_output_delay {*}$fabric -max $budget(core_out) [get_ports {scan_out[72]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[72]}]
 
 # RESETS
 # Both resets are asserted asynchronously outside and only reach the first stage of their synchronizers.

@@ -8,14 +8,20 @@ read_def $::env(TOP_IMAGE_DEF)
 
 # The rails and the top's own M5 and M6 straps would cover everything else, so they stay out of the
 # picture. The floorplan shows the M7 straps and the mesh. The placed design shows its cells, which are
-# drawn only at 0.1 um a pixel or finer.
+# drawn only at 0.1 um a pixel or finer. The routed design shows its signal wires on every layer, without
+# the supply nets and the fillers.
 set options {}
-foreach layer {M1 M2 M5 M6} {
-  lappend options -display_option [list Layers/$layer false]
-}
-if { $::env(TOP_IMAGE_POWER) } {
-  lappend options -display_option {Instances/Physical/* false} -width 2000
+if { $::env(TOP_IMAGE_POWER) eq "routed" } {
+  lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Instances/Physical/* false} -width 3000
 } else {
-  lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false} -resolution 0.1
+  foreach layer {M1 M2 M5 M6} {
+    lappend options -display_option [list Layers/$layer false]
+  }
+  if { $::env(TOP_IMAGE_POWER) } {
+    lappend options -display_option {Instances/Physical/* false} -width 2000
+  } else {
+    lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false} -resolution 0.1
+  }
 }
 save_image {*}$options $::env(TOP_IMAGE)

@@ -20,8 +20,24 @@ set_layer_rc -layer M9 -resistance 0.01
 
 # BUMPS
 # Each supply's bumps stand 40 um apart, VDD from (4, 4) um and VSS from (24, 24) um, each on an M9 strap
-# of its own net. They are written as the analysis's sources and as the feed points for sign-off.
-proc bumps { net_name origin } {
+# of its own net. A bump's pad of 16 um covers its own strap and half of the two straps of its net at
+# the pad's edges, so it feeds the grid at points 3 um apart along those three straps, over the pad's
+# middle 12 um. They are written as the analysis's sources and as the feed points for sign-off.
+set pad_reach 8
+set pad_points {-6 -3 0 3 6}
+proc on_strap { straps x y } {
+  set px [ord::microns_to_dbu $x]
+  set py [ord::microns_to_dbu $y]
+  foreach strap $straps {
+    lassign $strap x0 y0 x1 y1
+    if { $px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1 } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc feed_points { net_name origin reach offsets } {
   set block [ord::get_db_block]
   set straps {}
   foreach wire [[$block findNet $net_name] getSWires] {
@@ -32,33 +48,36 @@ proc bumps { net_name origin } {
     }
   }
   set die [$block getDieArea]
+  set bumps 0
   set points {}
   for { set x $origin } { [ord::microns_to_dbu $x] < [$die xMax] } { set x [expr { $x + 40 }] } {
     for { set y $origin } { [ord::microns_to_dbu $y] < [$die yMax] } { set y [expr { $y + 40 }] } {
-      set px [ord::microns_to_dbu $x]
-      set py [ord::microns_to_dbu $y]
-      foreach strap $straps {
-        lassign $strap x0 y0 x1 y1
-        if { $px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1 } {
-          lappend points [list $x $y]
-          break
+      if { ![on_strap $straps $x $y] } {
+        continue
+      }
+      incr bumps
+      foreach dx [list -$reach 0 $reach] {
+        foreach dy $offsets {
+          if { [on_strap $straps [expr { $x + $dx }] [expr { $y + $dy }]] } {
+            lappend points [list [expr { $x + $dx }] [expr { $y + $dy }]]
+          }
         }
       }
     }
   }
-  return $points
+  return [list $bumps $points]
 }
 
 set toml [open $reports/power_sources.toml w]
 foreach {net origin volts} {VDD 4 0.63 VSS 24 0.0} {
-  set points [bumps $net $origin]
+  lassign [feed_points $net $origin $pad_reach $pad_points] bumps points
   set source [open $reports/bumps_$net.src w]
   foreach point $points {
     puts $source "[lindex $point 0], [lindex $point 1], 1, $volts"
   }
   close $source
   puts $toml "sources.$net = \[[join [lmap point $points { format {["M9", %.1f, %.1f]} {*}$point }] {, }]\]"
-  utl::info FLW 620 "$net: [llength $points] bumps."
+  utl::info FLW 620 "$net: $bumps bumps, [llength $points] feed points."
 
   # DROP
   analyze_power_grid -net $net -corner slow -vsrc $reports/bumps_$net.src \

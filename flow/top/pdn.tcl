@@ -15,6 +15,26 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offse
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 10.368 -offset 6.376 -snap_to_grid -extend_to_boundary
 
+# The drop analysis of sign-off feeds a partition at the middle of each of its M6 supply pins, which lies
+# on the partition's centre line and, in every column, between two of these straps. One more M7 pair
+# stands over each column's centre line, so that those points sit next to a via rather than 5 um of M6
+# away from one.
+set core_x [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+set columns {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] eq "tsd_slice" } {
+    set box [$inst getBBox]
+    lappend columns [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+  }
+}
+set columns [lsort -real -unique $columns]
+if { [llength $columns] != 2 } {
+  utl::error FLW 605 "Expected two columns of partitions, found centre lines at $columns."
+}
+set pair_pitch [expr { [lindex $columns 1] - [lindex $columns 0] }]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch $pair_pitch -number_of_straps 2 \
+  -offset [expr { [lindex $columns 0] - 0.32 - $core_x }] -snap_to_grid -extend_to_boundary
+
 # MESH
 # Straps of 1.6 um with their centres 4 um apart, VDD and VSS in turn, on both layers. The bumps of each
 # supply stand 40 um apart on its own straps; the derivation is in the power document.

@@ -10,6 +10,7 @@ TOP_SDC := $(TOP_ROOT)/constraints/tsd_top.sdc
 TOP_SLICE_FILE_LIST ?= $(TOP_ROOT)/rtl/slice.f
 TOP_FILE_LIST ?= $(TOP_ROOT)/rtl/top.f
 TOP_VIEWS_DIR ?= $(TOP_ROOT)/build/views
+TOP_SLICE_RESULTS ?= $(TOP_ROOT)/build/flow-slice/results/asap7/tsd_slice/base
 TOP_SLICE_LEF ?= $(TOP_VIEWS_DIR)/tsd_slice.lef
 TOP_SLICE_SLOW_LIB ?= $(TOP_VIEWS_DIR)/tsd_slice_slow.lib
 TOP_SLICE_FAST_LIB ?= $(TOP_VIEWS_DIR)/tsd_slice_fast.lib
@@ -27,7 +28,8 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_SLOW_LIB=$(TOP_SLICE_SLOW_LIB) TOP_SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: top-synth top-floorplan top-place top-ci-early top-timing top-congestion top-ir top-floorplan-image top-placed-image
+.PHONY: top-synth top-floorplan top-place top-ci-early top-timing top-congestion top-ir top-floorplan-image top-placed-image \
+  top-cts top-grt top-route top-final top-flat-timing top-targets top-routed-image top-signoff
 
 # SYNTHESIS
 # The partitions stay tsd_slice instances, timed by their slow view.
@@ -67,8 +69,35 @@ top-place: $(TOP_NETLIST)
 	$(TOP_FLOW) place
 	$(call top_def,3_place)
 
-top-timing: top-place
-	STAGE=3_place REPORT_DIR=$(TOP_REPORTS) $(TOP_FLOW) run RUN_SCRIPT=$(TOP_DIR)/timing.tcl RUN_LOG_NAME_STEM=timing
+TOP_TIMING_STAGE ?= 3_place
+
+top-timing:
+	STAGE=$(TOP_TIMING_STAGE) REPORT_DIR=$(TOP_REPORTS)/$(TOP_TIMING_STAGE) $(TOP_FLOW) run RUN_SCRIPT=$(TOP_DIR)/timing.tcl \
+	  RUN_LOG_NAME_STEM=timing_$(TOP_TIMING_STAGE)
+
+# CLOCK TREE AND ROUTING
+# The balance of the partitions against the hub takes the slice's own tree, measured on its routed layout.
+TOP_SLICE_TREE = $(foreach corner,slow fast,$(TOP_WORK)/targets/slice_tree_$(corner).txt)
+
+$(TOP_SLICE_TREE): $(TOP_WORK)/targets/slice_tree_%.txt: $(TOP_SLICE_RESULTS)/6_final.odb $(TOP_SLICE_RESULTS)/6_final.spef
+	mkdir -p $(@D)
+	$(TOP_TARGETS) TOP_TARGETS_STEP=slice TOP_TARGETS_CORNER=$* $(OPENROAD_EXE) -exit -no_init -threads $(TOP_THREADS) \
+	  $(TOP_ROOT)/scripts/top_targets.tcl > $(@D)/slice_$*.log 2>&1 || { tail -5 $(@D)/slice_$*.log; exit 1; }
+
+top-cts: $(TOP_NETLIST) $(TOP_SLICE_TREE)
+	$(TOP_FLOW) cts
+
+# Global routing alone, to judge congestion and timing before the detailed routing.
+top-grt: $(TOP_NETLIST) $(TOP_SLICE_TREE)
+	$(TOP_FLOW) grt
+
+top-route: $(TOP_NETLIST) $(TOP_SLICE_TREE)
+	$(TOP_FLOW) route
+
+# FINAL DATABASE, DEF AND GDS
+# The GDS takes in the partition's own GDS, and the SRAMs inside it stay empty cells.
+top-final: $(TOP_NETLIST) $(TOP_SLICE_TREE)
+	$(TOP_FLOW) finish
 
 # CI
 # The early sign-off run reads the placed design, taps included.
@@ -87,11 +116,57 @@ top-placed-image: top-place
 
 # CONGESTION
 # A global route of the placed design, its overflow by region and a map of it.
-top-congestion: top-place
-	STAGE=3_place REPORT_DIR=$(TOP_REPORTS) $(TOP_FLOW) run RUN_SCRIPT=$(TOP_DIR)/congestion.tcl RUN_LOG_NAME_STEM=congestion
-	python3 $(TOP_DIR)/congestion_map.py $(TOP_REPORTS)/congestion_map.csv $(TOP_WORK)/top_congestion.png
+TOP_CONGESTION_STAGE ?= 3_place
+
+top-congestion:
+	STAGE=$(TOP_CONGESTION_STAGE) REPORT_DIR=$(TOP_REPORTS)/$(TOP_CONGESTION_STAGE) $(TOP_FLOW) run \
+	  RUN_SCRIPT=$(TOP_DIR)/congestion.tcl RUN_LOG_NAME_STEM=congestion_$(TOP_CONGESTION_STAGE)
+	python3 $(TOP_DIR)/congestion_map.py $(TOP_REPORTS)/$(TOP_CONGESTION_STAGE)/congestion_map.csv \
+	  $(TOP_WORK)/top_congestion_$(TOP_CONGESTION_STAGE).png
 
 # STATIC DROP
 # An estimate on the placed design, with the bumps of the power document as sources.
-top-ir: top-place
-	STAGE=3_place REPORT_DIR=$(TOP_REPORTS) $(TOP_FLOW) run RUN_SCRIPT=$(TOP_DIR)/ir.tcl RUN_LOG_NAME_STEM=ir
+TOP_IR_STAGE ?= 3_place
+
+top-ir:
+	STAGE=$(TOP_IR_STAGE) REPORT_DIR=$(TOP_REPORTS)/$(TOP_IR_STAGE) $(TOP_FLOW) run RUN_SCRIPT=$(TOP_DIR)/ir.tcl \
+	  RUN_LOG_NAME_STEM=ir_$(TOP_IR_STAGE)
+
+# FLAT TIMING
+# Both levels' routed netlists and parasitics, each corner in a session of its own.
+TOP_FLAT_DIR = $(TOP_WORK)/flat
+TOP_FLAT = TOP_FLAT_DIR=$(TOP_FLAT_DIR) TOP_FINAL=$(TOP_RESULTS) SLICE_FINAL=$(TOP_SLICE_RESULTS) \
+  TOP_SLICE_SDC=$(TOP_ROOT)/constraints/tsd_slice.sdc TOP_SDC=$(TOP_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+top-flat-timing:
+	mkdir -p $(TOP_FLAT_DIR)
+	status=0; for corner in slow fast; do for mode in func shift; do \
+	  $(TOP_FLAT) TOP_FLAT_CORNER=$$corner TOP_FLAT_MODE=$$mode $(OPENROAD_EXE) -exit -no_init -threads $(TOP_THREADS) \
+	    $(TOP_ROOT)/scripts/flat_timing.tcl > $(TOP_FLAT_DIR)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -h '^flat_timing' $(TOP_FLAT_DIR)/flat_$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+# TARGETS
+# Skew and insertion through both levels, with the slice's own tree from its own layout, Vt share,
+# utilization, routing layers and the drop of both levels from their sign-off runs.
+TOP_SIGNOFF_REPORT ?= $(TOP_ROOT)/build/signoff/tsd_top/report.json
+SLICE_SIGNOFF_REPORT ?= $(TOP_ROOT)/build/signoff/tsd_slice/report.json
+TOP_TARGETS = TOP_TARGETS_DIR=$(TOP_WORK)/targets TOP_FINAL=$(TOP_RESULTS) SLICE_FINAL=$(TOP_SLICE_RESULTS) \
+  TOP_SLICE_SDC=$(TOP_ROOT)/constraints/tsd_slice.sdc TOP_SDC=$(TOP_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  TOP_SLICE_VIEWS=$(TOP_VIEWS_DIR) TOP_SIGNOFF_REPORT=$(TOP_SIGNOFF_REPORT) SLICE_SIGNOFF_REPORT=$(SLICE_SIGNOFF_REPORT)
+
+top-targets:
+	mkdir -p $(TOP_WORK)/targets
+	status=0; for step in slice top; do for corner in slow fast; do \
+	  $(TOP_TARGETS) TOP_TARGETS_STEP=$$step TOP_TARGETS_CORNER=$$corner $(OPENROAD_EXE) -exit -no_init \
+	    -threads $(TOP_THREADS) $(TOP_ROOT)/scripts/top_targets.tcl > $(TOP_WORK)/targets/$${step}_$$corner.log 2>&1 \
+	    || status=1; \
+	  grep -h '^top_targets' $(TOP_WORK)/targets/$${step}_$$corner.log; \
+	done; done; exit $$status
+
+top-routed-image:
+	TOP_IMAGE_DEF=$(TOP_RESULTS)/6_final.def TOP_IMAGE_POWER=routed TOP_IMAGE=$(TOP_WORK)/top_routed.png $(TOP_IMAGE)
+
+# SIGN-OFF
+top-signoff:
+	cd $(TOP_ROOT) && $(SIGNOFF) run signoff/tsd_top.toml -j $(TOP_THREADS) --out $(TOP_ROOT)/build/signoff/tsd_top

@@ -1,0 +1,174 @@
+set corner $::env(TOP_FLAT_CORNER)
+set mode $::env(TOP_FLAT_MODE)
+set out $::env(TOP_FLAT_DIR)
+set platform $::env(PLATFORM_DIR)
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+
+# LIBRARIES
+# One corner a session. The SRAMs have only a typical view.
+set kit_corner [dict get {slow SS fast FF} $corner]
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+foreach vt {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_*.lib*] {
+      read_liberty $file
+    }
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+
+# NETLISTS AND PARASITICS
+# The slice is linked from its own routed netlist, so the design is timed
+# flat, and each copy takes its own routed parasitics.
+read_verilog $::env(SLICE_FINAL)/6_final.v
+read_verilog $::env(TOP_FINAL)/6_final.v
+link_design -hier tsd_top
+read_spef $::env(TOP_FINAL)/6_final.spef
+set slices {}
+foreach index {0 1 2 3 4 5 6 7} {
+  read_spef -path u_slice$index $::env(SLICE_FINAL)/6_final.spef
+}
+
+# CONSTRAINTS
+# The top's SDC holds for the whole design. The SRAMs inside the slices
+# carry the 10% derate of a typical-only view, as in the slice's own SDC.
+read_sdc $::env(TOP_SDC)
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+set_propagated_clock [all_clocks]
+
+set misses 0
+proc report_line {text} {
+  puts "flat_timing: $::mode $::corner $text"
+}
+
+# WHOLE DESIGN
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup < 0 || $hold < 0} {
+  incr misses
+}
+report_line [format "design: setup %.1f ps, hold %.1f ps" $setup $hold]
+report_checks -path_delay max -group_path_count 5 -digits 1 > $out/flat_${mode}_${corner}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $out/flat_${mode}_${corner}_hold.rpt
+
+# PAIRS
+# Band 3 (u_slice6, u_slice7) is nearest the hub's lower end and the mesh
+# ports, band 0 (u_slice0, u_slice1) the farthest. Each band has a copy in
+# R0 and one in MY. A pair's slack is the worst over every register inside
+# its two slices and every path through their ports.
+set data_pins {}
+foreach pin [all_registers -data_pins] {
+  if {[regexp {^u_slice([0-7])/} [get_full_name $pin] -> index]} {
+    dict lappend data_pins $index $pin
+  }
+}
+
+proc worst {pins property} {
+  set value ""
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack eq "" || $slack eq "INF"} continue
+    if {$value eq "" || $slack < $value} {
+      set value $slack
+      set ::worst_pin $pin
+    }
+  }
+  return $value
+}
+
+foreach pair {{6 7} {0 1}} {
+  set inside {}
+  set ports {}
+  foreach index $pair {
+    lappend inside {*}[dict get $data_pins $index]
+    foreach pin [get_pins u_slice$index/*] {
+      if {[get_full_name $pin] ne "u_slice$index/core_clk"} {
+        lappend ports $pin
+      }
+    }
+  }
+  set line "pair u_slice[lindex $pair 0] (R0), u_slice[lindex $pair 1] (MY):"
+  foreach {label property} {setup slack_max hold slack_min} {
+    set internal [worst $inside $property]
+    set internal_pin $::worst_pin
+    set boundary [worst $ports $property]
+    set boundary_pin $::worst_pin
+    append line [format " %s %.1f ps inside, %.1f ps through ports;" $label $internal $boundary]
+    if {$internal < 0 || $boundary < 0} {
+      incr misses
+    }
+    set delay [expr {$label eq "setup" ? "max" : "min"}]
+    report_checks -path_delay $delay -to $internal_pin -digits 1 \
+      > $out/flat_${mode}_${corner}_u_slice[lindex $pair 0]_${label}_inside.rpt
+    report_checks -path_delay $delay -through $boundary_pin -digits 1 \
+      > $out/flat_${mode}_${corner}_u_slice[lindex $pair 0]_${label}_ports.rpt
+  }
+  report_line [string trimright $line ";"]
+}
+
+# PARTITION BUDGETS
+# Port budgets of the slices, from the mean clock arrival at the registers
+# (here of both levels): outside each input at most 800 ps in func and
+# 4000 ps in shift, inside each output (clock to pin) at most 341 ps and
+# 5965 ps. Each bus reports its worst bit.
+set mean [mean_clock_arrival core_clk]
+report_line [format "mean clock arrival at the registers of both levels: %.1f ps" $mean]
+if {$mode eq "func"} {
+  set outside 800.0
+  set inside 341.0
+} else {
+  set outside 4000.0
+  set inside 5965.0
+}
+foreach index {0 1 6 7} {
+  set buses {}
+  foreach pin [get_pins u_slice$index/*] {
+    set name [get_property $pin lib_pin_name]
+    if {$name eq ""} {
+      set name [lindex [split [get_full_name $pin] /] end]
+    }
+    regsub {\[[0-9]+\]$} $name {} bus
+    if {$bus eq "core_clk"} continue
+    dict lappend buses $bus $pin
+  }
+  dict for {bus pins} $buses {
+    set direction [get_property [lindex $pins 0] direction]
+    set arrival ""
+    foreach pin $pins {
+      foreach property {arrival_max_rise arrival_max_fall} {
+        set value [get_property $pin $property]
+        if {$value eq "" || $value eq "INF" || $value eq "-INF"} continue
+        if {$arrival eq "" || $value > $arrival} {
+          set arrival $value
+        }
+      }
+    }
+    set setup [worst $pins slack_max]
+    set hold [worst $pins slack_min]
+    if {$arrival eq ""} {
+      report_line [format "u_slice%d %-10s %-6s untimed" $index $bus $direction]
+      continue
+    }
+    set used [expr {$arrival - $mean}]
+    set limit [expr {$direction eq "input" ? $outside : $inside}]
+    set side [expr {$direction eq "input" ? "outside" : "inside"}]
+    set verdict [expr {$used <= $limit ? "within" : "OVER"}]
+    if {$verdict eq "OVER"} {
+      incr misses
+    }
+    report_line [format "u_slice%d %-10s %-6s %s %.1f ps of %.0f %s, setup %.1f ps, hold %.1f ps" \
+      $index $bus $direction $side $used $limit $verdict $setup $hold]
+  }
+}
+
+if {$misses} {
+  report_line "FAIL, $misses misses"
+  exit 1
+}
+report_line "pass"
