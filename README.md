@@ -29,19 +29,19 @@ runs.
 | invalidation latency, no contention | at most 14 cycles | 9 | bench `+test=latency` |
 | fills into a full directory | reported | 1.98 requests per cycle | bench `+test=fill_full` |
 | invalidations alone | reported | 1.99 requests per cycle | bench `+test=inv_only` |
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns | slice +115 ps setup; top +100 ps setup | slice-09-signoff; top sign-off run of the top-layout configuration |
-| hold at FF | 0 ps | slice +9.0 ps; top +5.3 ps | slice-09-signoff; top sign-off timing |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns | slice +115 ps setup; top +100 ps setup (estimate: a sign-off reading of the timing, logic, power and ir groups only) | slice-09-signoff; top-05-views |
+| hold at FF | 0 ps | slice +9.0 ps; top +5.3 ps (same reading) | slice-09-signoff; top-05-views |
 | clock skew through the hierarchy | at most 100 ps | 66 ps at SS (flat) | top-05-views, `scripts/flat_timing.tcl` |
 | clock insertion through the hierarchy | at most 600 ps | 438 ps at SS (slice registers behind the top's tree) | top-05-views |
 | slice register skew, insertion | (share of the above) | 25.5 ps, 188.5 ps | slice-09-signoff |
 | SLVT share of cells | at most 35% | slice 1.0% | `make slice-targets` |
 | static IR drop, slice share | at most 0.4% | 0.19% | slice-08-pdn, slice-09-signoff |
-| static IR drop, top share | at most 1.6% | 3.5% (open) | top sign-off `ir` |
+| static IR drop, top share | at most 1.6% | 3.5% (open) | the same reading, `ir` |
 | partition outline, utilization | about 1:2, 54% | 190.08 x 95.04 um, 52.1% | slice-09-signoff |
 | channels between partitions | at most 12 um | 5.184 um | top-02-place |
 | routing layers | slice M1 to M6, top to M7, M8 and M9 power | as limited; nothing of the slice above M6 | slice-09-signoff, `make slice-targets` |
 | slice cells (planned 24,000, locked ceiling 48,000) | size check: 1.5 x 48,000 | 17,522 at `PENDING_ENTRIES` = 24 | slice-09-signoff `size` |
-| top cells (planned 15,000, locked ceiling 30,000) | size check: 1.5 x 30,000 | 41,825 logic cells | top sign-off `size` |
+| top cells (planned 15,000, locked ceiling 30,000) | size check: 1.5 x 30,000 | 41,825 logic cells | the same reading |
 | whole design as placed (plan 207,000) | | about 182,000 cells and 64 SRAMs | 8 x slice + top |
 | die outline (L, bounding box) | | 513.216 x 452.52 um, 226,440 um2 | top-02-place |
 
@@ -80,8 +80,10 @@ Open (each in `signoff/pending` with its figure, or listed here):
 - `tsd_slice:record`: `runs/signoff.csv` holds the slice's layout, timing
   and logic figures from a `--record` run with `--only`; no whole run has
   compared them yet.
-- The top's sign-off: static IR drop 3.5% against its 1.6% share, and the
-  checks after it; see `signoff/pending`.
+- The top's sign-off: no whole run has been made. A reading of its timing,
+  logic, power and ir groups gave the figures above and a static IR drop of
+  3.5% against its 1.6% share (`tsd_top:ir` in `signoff/pending`); the DRC,
+  LVS and levels checks of the top have not been read.
 - The top's shift simulation through its own nine chains has not been run;
   only the slice's has.
 - Coverage is not yet in CI, and RTL freeze is not declared.
