@@ -101,8 +101,8 @@ Open (each in `signoff/pending` with its figure, or listed here):
 The test command is `make ci` (CI runs it through `.ci/run`). It runs, as
 separate checks that it counts:
 
-- the sign-off command's `lock`, `design` and `bench` checks of `tsd_top`,
-  and `lock` and `design` of `tsd_slice`;
+- the sign-off command's `lock`, `design`, `bench` and `mutants` checks of
+  `tsd_top`, and `lock` and `design` of `tsd_slice`;
 - the slice's flow through global placement, which fails on an unconstrained
   endpoint, a constraint that matches nothing, an illegal macro or an
   unconnected supply;
@@ -112,6 +112,9 @@ separate checks that it counts:
   and scan targets;
 - each of the project's own checks once on a damaged input, where it must
   fail.
+
+On this machine a clean copy took about 16 minutes for the first check (the
+mutation check is most of it) and 12 minutes for the rest.
 
 Other targets:
 
