@@ -86,6 +86,10 @@ Open (each in `signoff/pending` with its figure, or listed here):
   LVS and levels checks of the top have not been read.
 - The top's shift simulation through its own nine chains has not been run;
   only the slice's has.
+- The models' counterexamples are named as directed bench cases in
+  `doc/models.rst`. The bench reaches their orders inside its runs, but not
+  as cases of those names, and the cases for the two model findings
+  (`hint_during_fill`, `fill_lost_in_reset`) are open.
 - Coverage is not yet in CI, and RTL freeze is not declared.
 - Known weaknesses: a burst of invalidation misses to one slice completes at
   about one per three cycles, slower than its request rate (uniform traffic
