@@ -17,11 +17,10 @@ is open (see below). Both levels' open items stand in `signoff/pending`.
 
 ## Targets and results
 
-The figures below come from the layouts and runs of the commit that last
-changed this table, which is the commit that adds the routed top's results
-to `runs/` (the latest commit of this file). Each row names the run that
-made it; run records are in `runs/`, and `runs/runs.csv` holds the table of
-runs.
+The figures come from the layouts and runs of commit 31a45e6 ("Top flow:
+scan, clock trunk, routing, GDS and flat timing"), whose RTL and bench are
+those of this commit. Each row names the run that made it; run records are
+in `runs/`, and `runs/runs.csv` holds the table of runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
