@@ -31,7 +31,7 @@ Grid
    * - M7
      - vertical
      - 0.544
-     - 10.368
+     - 10.368, and one pair over each column's centre line
      - mesh to the M6 straps of partitions and top
    * - M6
      - horizontal
@@ -147,7 +147,7 @@ Check on the placed design
 --------------------------
 
 The flow's static analysis (``make top-ir``, run top-02-place) solves the whole grid of the placed top,
-with the bumps above as sources and each partition at 33.6 mW spread evenly over its M6 pins. It leaves
+with one source a bump and each partition at 33.6 mW spread evenly over its M6 pins. It leaves
 the SRAM columns' local peak out, so its figures check the grid and its vias rather than the worst case
 above.
 
@@ -173,9 +173,62 @@ above.
 Both supplies are connected throughout. VSS drops a little more because its lattice, offset by 20 um,
 puts fewer bumps inside the outline.
 
-Sign-off
---------
+Feed points and the partitions' load
+------------------------------------
 
-The sign-off run judges the static drop with the same bumps as the feed points of each supply on M9. The
-analysis writes them in the form that its configuration takes (``power_sources.toml`` among the reports).
-The figures here are estimates until the partitions' own power and the routed top are measured.
+A bump's pad of 16 um covers its own M9 strap and half of the two straps of its supply at the pad's
+edges. Each bump therefore feeds the grid at points 3 um apart along those three straps, over the
+pad's middle 12 um (about 15 points a bump, 2,182 for VDD and 2,070 for VSS). The analysis writes them
+in the form that the sign-off configuration takes (``power_sources.toml`` among the reports), and that
+configuration holds them.
+
+The sign-off analysis draws a hardened partition's current at the middle of each of its supply pins.
+The partition's M6 straps span its whole width, so all its current enters the top's grid on its centre
+line, where the regular M7 pairs leave 5 um of M6 on either side. One more M7 pair stands over each
+column's centre line, which brings a via to those points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid and feed points
+     - VDD drop (mV, %)
+     - read by
+   * - one point a bump, regular M7 pairs
+     - 24.6, 3.51
+     - sign-off
+   * - one point a bump, with the centre-line M7 pairs
+     - 16.2, 2.32
+     - the grid solver alone, with sign-off's resistances and the partitions' load
+   * - points over the pad, with the centre-line M7 pairs
+     - 9.2, 1.32
+     - sign-off (run top-06-route)
+
+Routed design
+-------------
+
+The sign-off run (run top-06-route) takes each partition at the 46.8 mW of its own workload at the
+typical corner, 0.7 V, and the top's cells at theirs, 394 mW in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - feed points
+     - worst drop (mV)
+     - worst drop (%)
+     - limit (%)
+   * - VDD
+     - 2,182
+     - 9.2
+     - 1.32
+     - 1.6
+   * - VSS
+     - 2,070
+     - 5.6
+     - 0.79
+     - 1.6
+
+The worst drop of both supplies lies at the partitions' centre lines. The partition's own drop, 0.19% in
+its sign-off run, comes on top, which gives 1.51% for the two levels against the 2% allowed. The flow's
+own analysis of the routed top (``make top-ir TOP_IR_STAGE=6_final``), which spreads each partition's
+33.6 mW over its pins, reads 0.58% for VDD and 0.60% for VSS.

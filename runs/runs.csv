@@ -11,3 +11,6 @@ slice-06-cts,tsd_slice,4_cts,0.065,0.000,0.010,,,9170,"tree with SRAM clocks hun
 slice-07-route,tsd_slice,6_final,0.125,0.000,0.008,0,0,9216,"routed to GDS; SRAM clocks moved off gated leaves; sign-off layout groups pass but ir (0.50%)"
 slice-08-pdn,tsd_slice,6_final,0.109,0.000,0.009,0,0,9201,"M5 straps every 2.7 um: static drop 0.19%; flow figures, both corners extracted"
 slice-09-signoff,tsd_slice,6_final,0.115,0.000,0.009,0,0,9201,"whole sign-off run: all checks pass but mutants (40% and 55%) and the figure record, both pending"
+top-04-scan,tsd_top,4_cts,-0.045,-0.254,0.008,,,8429,"scan swap and location stitch; tree on the placed views: 11,205 hold buffers; dropped"
+top-05-views,tsd_top,6_final,0.135,0.000,0.010,0,0,7836,"tree on views of the slice's routed tree, chains restitched by clock leaf: 114 hold buffers"
+top-06-route,tsd_top,6_final,0.133,0.000,0.009,0,0,7717,"centre-line M7 pairs and pad feed points (drop 1.32%), lower scan ports at the bottom edge, balance on the slice's mean"

@@ -41,6 +41,9 @@ first met the leaves, and still ends on no synchronizer's first stage.
    * - setup / hold WNS after global route
      - not run
      - +50.6 / +10.0 ps
+   * - setup WNS, routed and extracted
+     - not run
+     - +135.1 ps
    * - router markers after detailed routing
      - not run
      - 0, and 1,436 at the notch

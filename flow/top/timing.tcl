@@ -1,6 +1,12 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE).odb $::env(STAGE).sdc
-estimate_parasitics -placement
+if { $::env(STAGE) eq "6_final" } {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} elseif { [string match 5_* $::env(STAGE)] } {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 set reports $::env(REPORT_DIR)
 file mkdir $reports
@@ -37,9 +43,14 @@ foreach {label from to} [list \
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/timing_hold.rpt
 
 # SUMMARY
+# The worst end of each side at each corner.
 sta::redirect_file_begin $reports/timing_summary.txt
-report_worst_slack -max -digits 1
+foreach scene {slow fast} {
+  foreach {side delay} {setup max hold min} {
+    puts "== $side, $scene"
+    report_checks -path_delay $delay -scenes $scene -group_path_count 1 -format end -digits 1
+  }
+}
 report_tns -max -digits 1
-report_worst_slack -min -digits 1
 report_tns -min -digits 1
 sta::redirect_file_end

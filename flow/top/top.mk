@@ -73,7 +73,8 @@ TOP_TIMING_STAGE ?= 3_place
 
 top-timing:
 	STAGE=$(TOP_TIMING_STAGE) REPORT_DIR=$(TOP_REPORTS)/$(TOP_TIMING_STAGE) $(TOP_FLOW) run RUN_SCRIPT=$(TOP_DIR)/timing.tcl \
-	  RUN_LOG_NAME_STEM=timing_$(TOP_TIMING_STAGE)
+	  RUN_LOG_NAME_STEM=timing_$(TOP_TIMING_STAGE) > /dev/null
+	cat $(TOP_REPORTS)/$(TOP_TIMING_STAGE)/timing_summary.txt
 
 # CLOCK TREE AND ROUTING
 # The balance of the partitions against the hub takes the slice's own tree, measured on its routed layout.
