@@ -12,12 +12,13 @@ include $(ROOT)/flow/slice/slice.mk
 include $(ROOT)/flow/top/top.mk
 -include $(ROOT)/model/model.mk
 
-.PHONY: help ci ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan
+.PHONY: help ci ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan signoff views
 
 help:
 	@echo "make ci        the checks that run on every landing (see README)"
 	@echo "make model     the Murphi protocol models"
 	@echo "make signoff   both levels from a clean checkout to GDS, then sign-off"
+	@echo "make views     the hand-off views of both levels in build/handoff"
 
 # CI
 # Each step is one check; scripts/ci.sh runs them and counts the results.
@@ -25,7 +26,7 @@ ci:
 	bash $(ROOT)/scripts/ci.sh
 
 ci-function:
-	$(SIGNOFF) run signoff/tsd_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top-function
+	$(SIGNOFF) run signoff/tsd_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top-function
 	$(SIGNOFF) run signoff/tsd_slice.toml --only lock,design -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-slice-design
 
 ci-slice-flow: slice-ci
@@ -51,3 +52,28 @@ ci-floorplan: slice-ci
 # told otherwise; CI takes the placement).
 $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB) $(SLICE_VIEWS_DIR)/tsd_slice_typ.lib &:
 	$(MAKE) -f $(ROOT)/Makefile slice-views
+
+# SIGN-OFF
+# Both levels to GDS, the sign-off command on each, flat timing, the targets
+# script, the shift simulations and the four-state start. THREADS sets the
+# cores of each step, RECORD=--record writes the figures to runs/signoff.csv.
+signoff:
+	bash $(ROOT)/scripts/signoff.sh
+
+# HAND-OFF VIEWS
+# GDS, abstract, a timing model a corner, netlist, parasitics and constraints
+# of each level, from its routed database.
+HANDOFF_DIR = $(BUILD)/handoff
+
+views: slice-views top-views
+	mkdir -p $(HANDOFF_DIR)/tsd_slice
+	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF_DIR)/tsd_slice/tsd_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF_DIR)/tsd_slice/tsd_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF_DIR)/tsd_slice/tsd_slice.spef
+	cp $(SLICE_VIEWS_DIR)/tsd_slice.lef $(SLICE_VIEWS_DIR)/tsd_slice_*.lib $(HANDOFF_DIR)/tsd_slice/
+	cp $(ROOT)/constraints/tsd_slice.sdc $(HANDOFF_DIR)/tsd_slice/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/tsd_top/tsd_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/tsd_top/tsd_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/tsd_top/tsd_top.spef
+	cp $(ROOT)/constraints/tsd_top.sdc $(HANDOFF_DIR)/tsd_top/
+	cd $(HANDOFF_DIR) && ls -l tsd_slice tsd_top

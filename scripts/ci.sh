@@ -1,26 +1,10 @@
 #!/usr/bin/env bash
-# Runs the landing checks one by one and counts them; a step that can't run fails.
+# The landing checks.
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
-
-step() {
-  local name=$1
-  shift
-  local started=$SECONDS
-  if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "pass  $name ($((SECONDS - started)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name ($((SECONDS - started)) s), last lines of build/ci/$name.log:"
-    tail -n 15 "build/ci/$name.log" | sed 's/^/      /'
-  fi
-}
+STEP_LOGS=build/ci
+source scripts/steps.sh
 
 # The floorplan check must reject a layout whose clock pin has left its layer.
 floorplan_rejects_bad_layout() {
@@ -49,9 +33,4 @@ step floorplan make ci-floorplan
 step floorplan_bad_input floorplan_rejects_bad_layout
 step equivalence_bad_input equivalence_rejects_bad_netlist
 
-echo
-if ((failed)); then
-  echo "failed: ${failures[*]}"
-fi
-echo "$passed passed, $failed failed"
-((failed == 0))
+summary

@@ -38,16 +38,18 @@ slice-synth: $(SLICE_NETLIST)
 SLICE_SOURCES = $(foreach file,$(shell grep -v '^ *[#/]' $(SLICE_FILE_LIST) 2>/dev/null),\
   $(if $(filter /%,$(file)),$(file),$(SLICE_ROOT)/$(file)))
 
-# The parameters are kept in a file that changes only with them, so a new
-# value synthesizes again.
-$(SLICE_SYNTH_DIR)/parameters: slice-force
+# The parameters and the hashes of the inputs are kept in a file that is
+# rewritten only when they change, so that synthesis follows content, not
+# dates.
+$(SLICE_SYNTH_DIR)/inputs: slice-force
 	mkdir -p $(@D)
-	echo '$(SLICE_PARAMS)' | cmp -s - $@ || echo '$(SLICE_PARAMS)' > $@
+	{ echo '$(SLICE_PARAMS)'; sha256sum $(SLICE_FILE_LIST) $(SLICE_SDC) $(SLICE_SOURCES) $(TOOLS_DIR)/synth.tcl; } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: slice-force
 slice-force:
 
-$(SLICE_NETLIST): $(SLICE_FILE_LIST) $(SLICE_SDC) $(SLICE_SOURCES) $(SLICE_SYNTH_DIR)/parameters
+$(SLICE_NETLIST): $(SLICE_SYNTH_DIR)/inputs
 	cd $(SLICE_ROOT) && $(call synthesize,tsd_slice,$(SLICE_FILE_LIST),$(SLICE_SDC),$@,$(SLICE_SYNTH_DIR),$(SLICE_DONT_USE),$(SLICE_PARAMS))
 	cat $(SLICE_SYNTH_DIR)/cell_counts.txt
 

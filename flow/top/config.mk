@@ -18,6 +18,9 @@ export ADDITIONAL_LEFS = $(TOP_SLICE_LEF)
 export ADDITIONAL_LIBS = $(TOP_SLICE_SLOW_LIB)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SLICE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_FAST_LIB)
+# The typical view of the top is written for chip integration.
+export TOP_SLICE_TYP_LIB ?= $(TOP_ROOT)/build/views/tsd_slice_typ.lib
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TOP_SLICE_TYP_LIB)
 
 # SYNTHESIS
 export SYNTH_NETLIST_FILES = $(TOP_NETLIST)

@@ -29,7 +29,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top-synth top-floorplan top-place top-ci-early top-timing top-congestion top-ir top-floorplan-image top-placed-image \
-  top-cts top-grt top-route top-final top-flat-timing top-targets top-routed-image top-signoff
+  top-cts top-grt top-route top-final top-flat-timing top-targets top-routed-image top-views top-signoff
 
 # SYNTHESIS
 # The partitions stay tsd_slice instances, timed by their slow view.
@@ -38,7 +38,18 @@ top-synth: $(TOP_NETLIST)
 TOP_SOURCES = $(foreach file,$(shell grep -hv '^ *[#/]' $(TOP_SLICE_FILE_LIST) $(TOP_FILE_LIST) 2>/dev/null),\
   $(if $(filter /%,$(file)),$(file),$(TOP_ROOT)/$(file)))
 
-$(TOP_NETLIST): $(TOP_SLICE_FILE_LIST) $(TOP_FILE_LIST) $(TOP_SOURCES) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB)
+# The hashes of the inputs are kept in a file that is rewritten only when they change, so that synthesis
+# follows content, not dates.
+$(TOP_SYNTH_DIR)/inputs: top-force | $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB)
+	mkdir -p $(@D)
+	sha256sum $(TOP_SLICE_FILE_LIST) $(TOP_FILE_LIST) $(TOP_SOURCES) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) \
+	  $(TOOLS_DIR)/synth.tcl > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: top-force
+top-force:
+
+$(TOP_NETLIST): $(TOP_SYNTH_DIR)/inputs
 	mkdir -p $(TOP_SYNTH_DIR)
 	cd $(TOP_ROOT) && $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl -top tsd_top -f $(TOP_SLICE_FILE_LIST) -f $(TOP_FILE_LIST) \
 	  -blackbox tsd_slice -sdc $(TOP_SDC) -o $(TOP_SYNTH_DIR)/tsd_top.v -reports $(TOP_SYNTH_DIR) \
@@ -168,6 +179,19 @@ top-targets:
 top-routed-image:
 	TOP_IMAGE_DEF=$(TOP_RESULTS)/6_final.def TOP_IMAGE_POWER=routed TOP_IMAGE=$(TOP_WORK)/top_routed.png $(TOP_IMAGE)
 
+# HAND-OFF VIEWS
+# The abstract and a timing model a corner, from the routed database.
+TOP_HANDOFF_DIR ?= $(TOP_ROOT)/build/handoff/tsd_top
+
+top-views: $(TOP_RESULTS)/6_final.odb
+	for corner in slow fast typ; do \
+	  STAGE=6_final VIEW_CORNER=$$corner VIEWS_DIR=$(TOP_HANDOFF_DIR) \
+	    $(TOP_FLOW) run RUN_SCRIPT=$(TOP_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$corner > /dev/null || exit 1; \
+	done
+
 # SIGN-OFF
+TOP_SIGNOFF_ARGS ?=
+
 top-signoff:
-	cd $(TOP_ROOT) && $(SIGNOFF) run signoff/tsd_top.toml -j $(TOP_THREADS) --out $(TOP_ROOT)/build/signoff/tsd_top
+	cd $(TOP_ROOT) && $(SIGNOFF) run signoff/tsd_top.toml -j $(TOP_THREADS) --out $(TOP_ROOT)/build/signoff/tsd_top \
+	  $(TOP_SIGNOFF_ARGS)
