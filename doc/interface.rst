@@ -727,3 +727,10 @@ address 63. Slice registers:
      - RW
      - bit 0: the next tag word written is written with its parity bit
        inverted, then the bit clears
+
+RTL freeze
+----------
+
+The RTL that this specification describes is frozen at commit 85a7104. The
+outlines at freeze and the rule for later changes are in the plan (section
+RTL freeze and outline).

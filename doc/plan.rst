@@ -719,5 +719,31 @@ and their derivation are in *Partition budgets*.
 RTL freeze and outline
 ----------------------
 
-The RTL freeze is not declared yet. At freeze the outline joins the limits as
-a goal on ``die_area_um2``, from the L above (226,350 um2 at plan).
+The RTL is frozen at commit 85a7104, the last change to rtl/ (the second fold
+of the top page bits into the set index). A later RTL change
+needs a reason from a report, a review finding or a failing test, and is listed
+here with it.
+
+The outlines at freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - bounding box (um2)
+     - utilization, routed
+   * - ``tsd_slice``
+     - 190.08 x 95.04
+     - 18,065.2
+     - 52.1% (slice-09-signoff)
+   * - ``tsd_top``
+     - L, 513.216 x 452.52 less the notch of 191.808 x 30.24
+     - 232,240.5 (226,440.2 inside the L)
+     - 66.3% with the partitions (top-06-route)
+
+The slice's 54% of the planning estimate gives its outline. At 17,500 cells
+the routed slice fills 52.1% of it, and we keep the outline rather than
+shrinking it, because the top's bands, channels and spine are drawn on it.
+Each bounding box stands as a goal on ``die_area_um2`` in the level's sign-off
+configuration, at most the value above.
