@@ -77,24 +77,7 @@ place_row [ports_of {fab_rst_n fab_clk core_clk core_rst_n}] horizontal $die_top
 set ahb [ports_of {ahb_hsel ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hready ahb_haddr[*] ahb_hwdata[*] ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 place_row $ahb horizontal $die_top -1 [expr { $centre - 2.0 }] -0.192 {M5 M7}
 
-# Chains 32 to 63 run through the slices of bands 2 and 3, whose pins lie nearer the bottom edge. Their
-# ports stand there, which keeps the wire between port and slice within the slice's budget.
-set lower_chains {}
-set upper_chains {}
-foreach port [get_ports {scan_in[*] scan_out[*]}] {
-  set name [get_name $port]
-  regexp {\[([0-9]+)\]} $name -> chain
-  if { $chain >= 32 && $chain < 64 } {
-    lappend lower_chains $name
-  } else {
-    lappend upper_chains $name
-  }
-}
-place_row [concat scan_en [ports_of $upper_chains]] horizontal $die_top -1 [expr { $centre + 2.0 }] 0.192 {M5 M7}
-
-# BOTTOM EDGE, UNDER THE SPINE
-set lower [ports_of $lower_chains]
-place_row $lower horizontal [ord::dbu_to_microns [$die yMin]] 1 [expr { $centre - 0.096 * [llength $lower] }] 0.192 {M5 M7}
+place_row [concat scan_en [ports_of {scan_in[*] scan_out[*]}]] horizontal $die_top -1 [expr { $centre + 2.0 }] 0.192 {M5 M7}
 
 # CHECK
 foreach port [[ord::get_db_block] getBTerms] {
