@@ -209,7 +209,7 @@ is kept in the README's results.
        no hint for that mapping is sent while it is outstanding
        (*Interface specification*, Eviction hint).
      - ``make model`` (messages_ordering, and the mutation run with the rule
-       off); the directed bench case ``hint_during_fill`` is open
+       off); bench case ``hint_during_fill`` in ``+test=ordering``
    * - F2
      - Found by model/tsd_messages.m. A fill lost in a core reset never
        completes, and an old completion could match a reissued request that
@@ -219,5 +219,5 @@ is kept in the README's results.
        fills and invalidations, reissues them with new transaction numbers
        and ignores completions of abandoned ones (*Interface
        specification*, Resets).
-     - ``make model`` (messages_reset); the directed bench case
-       ``fill_lost_in_reset`` is open
+     - ``make model`` (messages_reset); bench case ``fill_lost_in_reset`` in
+       ``+test=core_reset``

@@ -173,8 +173,9 @@ Counterexamples
 The models check the specification as written plus the two requester rules
 above. To show that each rule is needed and that the checks can fail, every
 model has rule switches, and ``make model-mutants`` turns them off one at a time
-and requires an error from each. Every trace below is short and each becomes a
-directed bench case of the named run.
+and requires an error from each. Every trace below is short and each is a
+directed bench case of the named run, which prints ``CASE name PASS`` or
+``CASE name FAIL`` for it. All of them pass on the frozen RTL.
 
 .. list-table::
    :header-rows: 1
