@@ -85,3 +85,8 @@ export MAX_ROUTING_LAYER = M6
 
 # ASAP7 has no antenna rules.
 export SKIP_ANTENNA_REPAIR = 1
+
+# FINAL
+# The grid's V4 vias at the SRAMs' pin edges break M4 spacing and are removed
+# before the final database and GDS are written.
+export PRE_FINAL_REPORT_TCL = $(SLICE_FLOW_DIR)/final_report.tcl
