@@ -14,3 +14,5 @@ slice-09-signoff,tsd_slice,6_final,0.115,0.000,0.009,0,0,9201,"whole sign-off ru
 top-04-scan,tsd_top,4_cts,-0.045,-0.254,0.008,,,8429,"scan swap and location stitch; tree on the placed views: 11,205 hold buffers; dropped"
 top-05-views,tsd_top,6_final,0.135,0.000,0.010,0,0,7836,"tree on views of the slice's routed tree, chains restitched by clock leaf: 114 hold buffers"
 top-06-route,tsd_top,6_final,0.133,0.000,0.009,0,0,7717,"centre-line M7 pairs and pad feed points (drop 1.32%), lower scan ports at the bottom edge, balance on the slice's mean"
+top-07-route,tsd_top,6_final,0.114,0.000,0.006,0,38,7728,"scan ports back on the top edge; first whole sign-off: all pass but drc (38 M4.S.2 in the slices) and levels"
+slice-10-eco,tsd_slice,6_final,0.115,0.000,0.009,0,,9201,"110 V4 supply vias at the tag SRAMs' pin edges removed in the final stage"
