@@ -52,19 +52,47 @@ proc ::top_drop_unloaded {net} {
   }
 }
 
+# The pin that a chain's top part ends on: the scan-out buffer's input, or the
+# scan_in pin of the slice that the chain passes through next.
+proc ::top_chain_end {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$master eq "tsd_slice" || [string match scan_out_buffer_* [$inst getName]]} {
+        return $iterm
+      }
+      if {[regexp {^(BUF|HB)} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return ""
+}
+
 proc ::top_leaf {inst} {
   return [[[$inst findITerm CLK] getNet] getName]
 }
 
-set chains [concat $::env(TOP_SCAN_CORE_CHAINS) $::env(TOP_SCAN_FABRIC_CHAINS)]
+# Chains through the slices come first, where their top part has a scan-in
+# buffer.
+set chains {}
+for {set chain 0} {[$block findInst scan_in_buffer_$chain] ne "NULL"} {incr chain} {
+  if {$chain in [concat $::env(TOP_SCAN_CORE_CHAINS) $::env(TOP_SCAN_FABRIC_CHAINS)]} break
+  lappend chains $chain
+}
+lappend chains {*}$::env(TOP_SCAN_CORE_CHAINS) {*}$::env(TOP_SCAN_FABRIC_CHAINS)
 set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set links_before 0
 set links_after 0
 foreach chain $chains {
   set in_buffer [$block findInst scan_in_buffer_$chain]
-  set out_buffer [$block findInst scan_out_buffer_$chain]
-  if {$in_buffer eq "NULL" || $out_buffer eq "NULL"} {
-    error "top_scan_reorder.tcl: chain $chain has no port buffers"
+  if {$in_buffer eq "NULL"} {
+    error "top_scan_reorder.tcl: chain $chain has no scan-in buffer"
   }
   set in_net [[$in_buffer findITerm Y] getNet]
   set flops {}
@@ -72,6 +100,10 @@ foreach chain $chains {
   while {[set pin [::top_next_scan_pin $net]] ne ""} {
     lappend flops [$pin getInst]
     set net [[[$pin getInst] findITerm QN] getNet]
+  }
+  set out_input [::top_chain_end $net]
+  if {$out_input eq ""} {
+    error "top_scan_reorder.tcl: the top part of chain $chain ends on no slice or scan-out buffer"
   }
 
   # NEW ORDER
@@ -111,7 +143,6 @@ foreach chain $chains {
     }
     $iterm disconnect
   }
-  set out_input [$out_buffer findITerm A]
   dict set old_nets [[$out_input getNet] getName] 1
   $out_input disconnect
   foreach name [dict keys $old_nets] {

@@ -1,9 +1,13 @@
 # SCAN CHAINS OF THE TOP BY LOCATION
-# Each clock domain's scan flops are cut into strips of equal count across the
-# die, one strip a chain. A chain starts at its scan_in port on the top edge,
-# runs down the left half of its strip and back up the right half to its
-# scan_out port. Within a half the flops are taken in rows of 1.08 um, in
-# alternating direction. The order is written to RESULTS_DIR/scan_chains.txt.
+# The chains of the core domain hold equal counts of flops over both levels.
+# Chains 0 to 63 pass through the slices, so each first takes a segment of
+# top flops next to its slice, between its scan_in port and the slice's pin.
+# The rest of the core domain's flops, and those of the fabric domain, are cut
+# into strips of equal count across the die, one strip a chain. Such a chain
+# starts at its scan_in port on the top edge, runs down the left half of its
+# strip and back up the right half to its scan_out port. Within a half, and
+# within a segment, the flops are taken in rows of 1.08 um in alternating
+# direction. The order is written to RESULTS_DIR/scan_chains.txt.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -44,6 +48,24 @@ foreach inst [$block getInsts] {
 
 set chain_limit $::env(SCAN_CHAIN_MAX)
 set plan [list core_clk $::env(TOP_SCAN_CORE_CHAINS) fab_clk $::env(TOP_SCAN_FABRIC_CHAINS)]
+
+# SLICE CHAINS
+# Chain 8s+j of the top is chain j of u_slice<s>. Their lengths come from the
+# slice's own chain listing.
+set slice_length [dict create]
+set channel [open $::env(TOP_SLICE_SCAN_CHAINS)]
+while {[gets $channel line] >= 0} {
+  dict incr slice_length [lindex $line 0]
+}
+close $channel
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tsd_slice"} {
+    lappend slices [$inst getName]
+  }
+}
+set slices [lsort -dictionary $slices]
+set slice_chains [dict size $slice_length]
 foreach port [dict keys $domains] {
   if {![dict exists $plan $port]} {
     error "top_scan_stitch.tcl: flops on $port, which has no chains"
@@ -124,9 +146,149 @@ proc ::top_first_stage {entry} {
   return [string match *first_stage* [[lindex $entry 0] getName]]
 }
 
+# Flops of one segment in rows from the top of the die down.
+proc ::top_segment_order {flops row_height} {
+  return [::top_half_order $flops 1 $row_height]
+}
+
+# Swaps a synchronizer's first stage away from the end of an order.
+proc ::top_clear_end {order chain} {
+  set end [expr {[llength $order] - 1}]
+  set swap $end
+  while {$swap >= 0 && [::top_first_stage [lindex $order $swap]]} {
+    incr swap -1
+  }
+  if {$swap < 0} {
+    error "top_scan_stitch.tcl: chain $chain holds only synchronizer first stages"
+  }
+  if {$swap != $end} {
+    set stage [lindex $order $end]
+    set order [lreplace $order $end $end [lindex $order $swap]]
+    set order [lreplace $order $swap $swap $stage]
+  }
+  return $order
+}
+
 # STITCH
 set row_height [expr {round(1.08 * $dbu)}]
 set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
+
+# SEGMENTS AHEAD OF THE SLICES
+# Each core chain, own or through a slice, aims at the same total. A slice
+# takes its segments from the top flops nearest the centre of its scan_in
+# pins, the slices choosing in turn.
+set core_flops [dict get $domains core_clk]
+set core_chains [llength [dict get $plan core_clk]]
+set slice_total 0
+dict for {chain length} $slice_length {
+  incr slice_total $length
+}
+set slice_total [expr {$slice_total * [llength $slices]}]
+set aim [expr {int(ceil(double([llength $core_flops] + $slice_total) / ($core_chains + [llength $slices] * $slice_chains)))}]
+if {$aim > $chain_limit} {
+  utl::warn FLW 631 "core_clk: chains of $aim flops, over the aim of $chain_limit."
+}
+
+set by_distance [dict create]
+set quota [dict create]
+foreach slice $slices {
+  set inst [$block findInst $slice]
+  set x 0
+  set y 0
+  for {set chain 0} {$chain < $slice_chains} {incr chain} {
+    set box [[$inst findITerm "scan_in\[$chain\]"] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$x / $slice_chains}]
+  set y [expr {$y / $slice_chains}]
+  set ranked [lmap entry $core_flops {
+    list [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}] $entry
+  }]
+  dict set by_distance $slice [lmap pair [lsort -integer -index 0 $ranked] { lindex $pair 1 }]
+  set need 0
+  dict for {chain length} $slice_length {
+    incr need [expr {max(0, $aim - $length)}]
+  }
+  dict set quota $slice $need
+}
+
+set taken [dict create]
+set picked [dict create]
+set next [dict create]
+foreach slice $slices {
+  dict set picked $slice {}
+  dict set next $slice 0
+}
+set open_slices $slices
+while {[llength $open_slices]} {
+  set still_open {}
+  foreach slice $open_slices {
+    set ranked [dict get $by_distance $slice]
+    set index [dict get $next $slice]
+    while {$index < [llength $ranked] && [dict exists $taken [lindex $ranked $index 0]]} {
+      incr index
+    }
+    if {$index >= [llength $ranked]} {
+      error "top_scan_stitch.tcl: too few core flops for the segments of $slice"
+    }
+    set entry [lindex $ranked $index]
+    dict set taken [lindex $entry 0] 1
+    dict set next $slice [expr {$index + 1}]
+    dict lappend picked $slice $entry
+    if {[llength [dict get $picked $slice]] < [dict get $quota $slice]} {
+      lappend still_open $slice
+    }
+  }
+  set open_slices $still_open
+}
+
+# Each slice's flops are cut by height into its segments, chain 0 at the top.
+set slice_index 0
+foreach slice $slices {
+  set members [lsort -integer -decreasing -index 2 [dict get $picked $slice]]
+  set first 0
+  dict for {slice_chain length} $slice_length {
+    set count [expr {max(0, $aim - $length)}]
+    set chain [expr {$slice_index * $slice_chains + $slice_chain}]
+    set order [::top_segment_order [lrange $members $first [expr {$first + $count - 1}]] $row_height]
+    incr first $count
+    set pin [[$block findInst $slice] findITerm "scan_in\[$slice_chain\]"]
+    set port_net [$pin getNet]
+    $pin disconnect
+    set buffer [::top_port_buffer $block "scan_in\[$chain\]" scan_in_buffer_$chain]
+    set previous [odb::dbNet_create $block scan_in_buffer_${chain}_net]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $previous
+    set position 0
+    if {[llength $order]} {
+      set order [::top_clear_end $order $chain]
+    }
+    foreach entry $order {
+      set inst [lindex $entry 0]
+      [$inst findITerm SI] connect $previous
+      puts $listing "$chain $position [$inst getName]"
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block [$inst getName]_scan_out]
+        [$inst findITerm QN] connect $previous
+      }
+      incr position
+    }
+    $pin connect $previous
+    utl::info FLW 633 "Chain $chain: $position top flops ahead of $slice chain $slice_chain."
+  }
+  incr slice_index
+}
+set remaining {}
+foreach entry $core_flops {
+  if {![dict exists $taken [lindex $entry 0]]} {
+    lappend remaining $entry
+  }
+}
+dict set domains core_clk $remaining
+
+# OWN CHAINS
 dict for {port chains} $plan {
   if {![dict exists $domains $port]} {
     error "top_scan_stitch.tcl: no scan flops on $port for chains $chains"
@@ -136,7 +298,7 @@ dict for {port chains} $plan {
   set chain_count [llength $chains]
   set longest [expr {($flop_count + $chain_count - 1) / $chain_count}]
   if {$longest > $chain_limit} {
-    utl::warn FLW 631 "$port: chains of $longest flops, over the aim of $chain_limit."
+    utl::warn FLW 631 "$port: own chains of $longest flops, over the aim of $chain_limit."
   }
 
   for {set strip 0} {$strip < $chain_count} {incr strip} {
@@ -148,19 +310,7 @@ dict for {port chains} $plan {
     set order [concat \
       [::top_half_order [lrange $members 0 [expr {$middle - 1}]] 1 $row_height] \
       [::top_half_order [lrange $members $middle end] 0 $row_height]]
-    set end [expr {[llength $order] - 1}]
-    set swap $end
-    while {$swap >= 0 && [::top_first_stage [lindex $order $swap]]} {
-      incr swap -1
-    }
-    if {$swap < 0} {
-      error "top_scan_stitch.tcl: chain $chain holds only synchronizer first stages"
-    }
-    if {$swap != $end} {
-      set stage [lindex $order $end]
-      set order [lreplace $order $end $end [lindex $order $swap]]
-      set order [lreplace $order $swap $swap $stage]
-    }
+    set order [::top_clear_end $order $chain]
 
     set previous [::top_scan_input $block $chain]
     set position 0

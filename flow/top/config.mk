@@ -47,12 +47,13 @@ export PDN_TCL = $(TOP_HOOKS)/pdn.tcl
 
 # SCAN
 # Flops become scan flops once the floorplan stands, and are stitched by
-# location after global placement: chains 64 to 71 on the core clock, chain
-# 72 on the fabric clock.
+# location after global placement: a segment ahead of each slice on chains
+# 0 to 63, chains 64 to 71 on the core clock, chain 72 on the fabric clock.
 export POST_FLOORPLAN_TCL = $(TOP_ROOT)/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/scripts/top_scan_stitch.tcl
 export TOP_SCAN_CORE_CHAINS = 64 65 66 67 68 69 70 71
 export TOP_SCAN_FABRIC_CHAINS = 72
+export TOP_SLICE_SCAN_CHAINS ?= $(TOP_ROOT)/build/flow-slice/results/asap7/tsd_slice/base/scan_chains.txt
 export SCAN_CHAIN_MAX = 1000
 
 # PLACEMENT
