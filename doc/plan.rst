@@ -679,9 +679,12 @@ Chains shift at 100 MHz through the functional clock ports. ``scan_en`` is
 held by case analysis in each mode and drives the test enable of every clock
 gate. A shift simulation through every chain checks the stitching.
 
-With about 7,000 flops in the top's core domain (estimate), its eight chains
-hold under 1,000 each. The chain lengths are measured when the chains are
-stitched.
+The top's core domain holds 10,182 flops, against 7,000 in the estimate, so
+its eight chains alone would hold 1,273 each. Chains 0 to 63 therefore take
+a segment of 69 or 70 top flops next to their slice, between the ``scan_in``
+port and the slice's pin, and every core chain holds 722 flops over both
+levels. The top's own chains hold 714 or 715, and chain 72 of the fabric
+domain 94. The stitch measures the lengths from the slice's chain listing.
 
 Threshold voltage
 -----------------
