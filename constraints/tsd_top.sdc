@@ -107,6 +107,17 @@ for {set chain 0} {$chain < 72} {incr chain} {
 }
 set_input_delay {*}$core -max $budget(core_in) $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
+
+# The scan inputs of chains 0 to 63 run from the top edge straight to a slice pin, whose timing view asks
+# less of them than the partition budget does. The flow alone times them 125 ps later, which holds the
+# wire to the lower bands within the budget (Partition budgets, Scan inputs).
+if {$top_mode eq "flow"} {
+  set slice_scan_in {}
+  for {set chain 0} {$chain < 64} {incr chain} {
+    lappend slice_scan_in [get_ports "scan_in\[$chain\]"]
+  }
+  set_input_delay {*}$core -max [expr {$budget(core_in) + 125}] $slice_scan_in
+}
 set_output_delay {*}$core -max $budget(core_out) $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$fabric -max $budget(core_in) [get_ports {scan_in[72]}]

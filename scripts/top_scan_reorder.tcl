@@ -40,7 +40,7 @@ proc ::top_drop_unloaded {net} {
     lappend drivers [$iterm getInst]
   }
   foreach inst $drivers {
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [string match scan_in_buffer_* [$inst getName]]} continue
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [regexp {^scan_(in|segment)_buffer_} [$inst getName]]} continue
     set input_net [[$inst findITerm A] getNet]
     odb::dbInst_destroy $inst
     if {$input_net ne "NULL"} {
@@ -52,8 +52,7 @@ proc ::top_drop_unloaded {net} {
   }
 }
 
-# The pin that a chain's top part ends on: the scan-out buffer's input, or the
-# scan_in pin of the slice that the chain passes through next.
+# The pin that a chain's top part ends on: the scan-out buffer's input.
 proc ::top_chain_end {net} {
   set nets [list $net]
   while {[llength $nets]} {
@@ -63,7 +62,7 @@ proc ::top_chain_end {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {$master eq "tsd_slice" || [string match scan_out_buffer_* [$inst getName]]} {
+      if {[string match scan_out_buffer_* [$inst getName]]} {
         return $iterm
       }
       if {[regexp {^(BUF|HB)} $master]} {
@@ -78,11 +77,10 @@ proc ::top_leaf {inst} {
   return [[[$inst findITerm CLK] getNet] getName]
 }
 
-# Chains through the slices come first, where their top part has a scan-in
-# buffer.
+# The chains through the slices come first. Their top part starts at the
+# buffer after the slice's scan_out pin.
 set chains {}
-for {set chain 0} {[$block findInst scan_in_buffer_$chain] ne "NULL"} {incr chain} {
-  if {$chain in [concat $::env(TOP_SCAN_CORE_CHAINS) $::env(TOP_SCAN_FABRIC_CHAINS)]} break
+for {set chain 0} {[$block findInst scan_segment_buffer_$chain] ne "NULL"} {incr chain} {
   lappend chains $chain
 }
 lappend chains {*}$::env(TOP_SCAN_CORE_CHAINS) {*}$::env(TOP_SCAN_FABRIC_CHAINS)
@@ -92,7 +90,10 @@ set links_after 0
 foreach chain $chains {
   set in_buffer [$block findInst scan_in_buffer_$chain]
   if {$in_buffer eq "NULL"} {
-    error "top_scan_reorder.tcl: chain $chain has no scan-in buffer"
+    set in_buffer [$block findInst scan_segment_buffer_$chain]
+  }
+  if {$in_buffer eq "NULL"} {
+    error "top_scan_reorder.tcl: chain $chain has no scan-in or segment buffer"
   }
   set in_net [[$in_buffer findITerm Y] getNet]
   set flops {}
@@ -103,7 +104,7 @@ foreach chain $chains {
   }
   set out_input [::top_chain_end $net]
   if {$out_input eq ""} {
-    error "top_scan_reorder.tcl: the top part of chain $chain ends on no slice or scan-out buffer"
+    error "top_scan_reorder.tcl: the top part of chain $chain ends on no scan-out buffer"
   }
 
   # NEW ORDER

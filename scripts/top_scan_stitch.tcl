@@ -1,7 +1,9 @@
 # SCAN CHAINS OF THE TOP BY LOCATION
 # The chains of the core domain hold equal counts of flops over both levels.
-# Chains 0 to 63 pass through the slices, so each first takes a segment of
-# top flops next to its slice, between its scan_in port and the slice's pin.
+# Chains 0 to 63 pass through the slices, so each ends with a segment of top
+# flops next to its slice, between the slice's scan_out pin and its scan_out
+# port. The slices' scan inputs stay wired as in the RTL, since the
+# equivalence proof compares every input of the slices.
 # The rest of the core domain's flops, and those of the fabric domain, are cut
 # into strips of equal count across the die, one strip a chain. Such a chain
 # starts at its scan_in port on the top edge, runs down the left half of its
@@ -123,6 +125,24 @@ proc ::top_scan_output {block chain} {
   return [$buffer findITerm A]
 }
 
+# The flow's buffers between a slice's scan_out pin and its port are left
+# without loads once the port moves to the end of the segment. They are
+# removed, back to the slice's pin.
+proc ::top_drop_dangling {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    set output_net [[$inst findITerm Y] getNet]
+    if {$output_net ne "NULL"} {
+      ::top_drop_dangling $output_net
+      if {[llength [$output_net getITerms]] > 1 || [llength [$output_net getBTerms]]} continue
+      odb::dbNet_destroy $output_net
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+
 # Flops of one half strip in rows, the first row at the top when going down.
 proc ::top_half_order {flops downward row_height} {
   set rows [dict create]
@@ -173,9 +193,9 @@ proc ::top_clear_end {order chain} {
 set row_height [expr {round(1.08 * $dbu)}]
 set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
 
-# SEGMENTS AHEAD OF THE SLICES
+# SEGMENTS AFTER THE SLICES
 # Each core chain, own or through a slice, aims at the same total. A slice
-# takes its segments from the top flops nearest the centre of its scan_in
+# takes its segments from the top flops nearest the centre of its scan_out
 # pins, the slices choosing in turn.
 set core_flops [dict get $domains core_clk]
 set core_chains [llength [dict get $plan core_clk]]
@@ -196,7 +216,7 @@ foreach slice $slices {
   set x 0
   set y 0
   for {set chain 0} {$chain < $slice_chains} {incr chain} {
-    set box [[$inst findITerm "scan_in\[$chain\]"] getBBox]
+    set box [[$inst findITerm "scan_out\[$chain\]"] getBBox]
     incr x [expr {([$box xMin] + [$box xMax]) / 2}]
     incr y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
@@ -253,12 +273,15 @@ foreach slice $slices {
     set chain [expr {$slice_index * $slice_chains + $slice_chain}]
     set order [::top_segment_order [lrange $members $first [expr {$first + $count - 1}]] $row_height]
     incr first $count
-    set pin [[$block findInst $slice] findITerm "scan_in\[$slice_chain\]"]
-    set port_net [$pin getNet]
-    $pin disconnect
-    set buffer [::top_port_buffer $block "scan_in\[$chain\]" scan_in_buffer_$chain]
-    set previous [odb::dbNet_create $block scan_in_buffer_${chain}_net]
-    [$buffer findITerm A] connect $port_net
+    set pin [[$block findInst $slice] findITerm "scan_out\[$slice_chain\]"]
+    set tail [::top_scan_output $block $chain]
+    ::top_drop_dangling [$pin getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_segment_buffer_$chain]
+    set pin_box [$pin getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$pin getNet]
+    set previous [odb::dbNet_create $block scan_segment_buffer_${chain}_net]
     [$buffer findITerm Y] connect $previous
     set position 0
     if {[llength $order]} {
@@ -275,8 +298,8 @@ foreach slice $slices {
       }
       incr position
     }
-    $pin connect $previous
-    utl::info FLW 633 "Chain $chain: $position top flops ahead of $slice chain $slice_chain."
+    $tail connect $previous
+    utl::info FLW 633 "Chain $chain: $position top flops after $slice chain $slice_chain."
   }
   incr slice_index
 }
