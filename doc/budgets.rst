@@ -103,12 +103,16 @@ that line. Flat timing on the nearest and the farthest pair checks the sum.
 Scan inputs
 -----------
 
-Chains 0 to 63 start with a segment of top flops beside their slice, so a
-slice's ``scan_in`` is driven by a top register a short wire away, like its
-other inputs. The port's own 470 ps then ends at that segment's first flop
-inside the top. Run top-07-route, in which the ports drove the slice pins
-straight from the top edge, needed 338 ps of wire to ``u_slice7`` against
-the 330 ps that the budget leaves.
+A scan input of chains 0 to 63 runs from its port on the top edge straight to
+a slice pin. In ``func`` the port takes 470 ps of the slice's 800, which leaves
+330 ps for the wire, and the wire to band 3 is about 400 um long. The slice's
+timing view asks less of that pin than its budget does: with the top's mean
+clock arrival of 429.5 ps and the view's setup of 21.4 ps at the slow corner,
+the top reads 445 ps of slack less the wire (run top-05-views). The flow's
+repair therefore left 338 ps of wire to ``u_slice7``, over the budget. In the
+flow alone these inputs are timed 125 ps later, so that repair to its margin
+of 20 ps bounds the wire at 445 - 125 - 20 = 300 ps, 30 ps inside the budget.
+Sign-off and flat timing read the budget as it stands.
 
 Scan shift
 ----------

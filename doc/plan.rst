@@ -680,11 +680,14 @@ held by case analysis in each mode and drives the test enable of every clock
 gate. A shift simulation through every chain checks the stitching.
 
 The top's core domain holds 10,182 flops, against 7,000 in the estimate, so
-its eight chains alone would hold 1,273 each. Chains 0 to 63 therefore take
-a segment of 69 or 70 top flops next to their slice, between the ``scan_in``
-port and the slice's pin, and every core chain holds 722 flops over both
-levels. The top's own chains hold 714 or 715, and chain 72 of the fabric
-domain 94. The stitch measures the lengths from the slice's chain listing.
+its eight chains alone would hold 1,273 each. Chains 0 to 63 therefore end
+with a segment of 69 or 70 top flops next to their slice, between the
+slice's ``scan_out`` pin and the ``scan_out`` port, and every core chain holds
+722 flops over both levels. The top's own chains hold 714 or 715, and chain
+72 of the fabric domain 94. The stitch measures the lengths from the slice's
+chain listing. The slices' ``scan_in`` pins stay wired to their ports as in
+the RTL, because the equivalence proof of the top compares every input of
+the slices with the synthesized netlist.
 
 Threshold voltage
 -----------------
