@@ -9,8 +9,8 @@
 set block [ord::get_db_block]
 
 # CHAINS AS STITCHED
-# Each chain is traced from its scan-in buffer, QN to SI, through any buffer
-# that placement put on the way.
+# Each chain is traced from its scan-in or segment buffer, QN to SI, through
+# any buffer that placement put on the way, to its scan-out buffer.
 proc ::top_next_scan_pin {net} {
   set nets [list $net]
   while {[llength $nets]} {
@@ -23,7 +23,10 @@ proc ::top_next_scan_pin {net} {
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         return $iterm
       }
-      if {[regexp {^(BUF|HB)} $master] && ![string match scan_out_buffer_* [$inst getName]]} {
+      if {[string match scan_out_buffer_* [$inst getName]]} {
+        return $iterm
+      }
+      if {[regexp {^(BUF|HB)} $master]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
@@ -52,27 +55,6 @@ proc ::top_drop_unloaded {net} {
   }
 }
 
-# The pin that a chain's top part ends on: the scan-out buffer's input.
-proc ::top_chain_end {net} {
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match scan_out_buffer_* [$inst getName]]} {
-        return $iterm
-      }
-      if {[regexp {^(BUF|HB)} $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  return ""
-}
-
 proc ::top_leaf {inst} {
   return [[[$inst findITerm CLK] getNet] getName]
 }
@@ -98,14 +80,14 @@ foreach chain $chains {
   set in_net [[$in_buffer findITerm Y] getNet]
   set flops {}
   set net $in_net
-  while {[set pin [::top_next_scan_pin $net]] ne ""} {
+  while {[set pin [::top_next_scan_pin $net]] ne "" && ![string match scan_out_buffer_* [[$pin getInst] getName]]} {
     lappend flops [$pin getInst]
     set net [[[$pin getInst] findITerm QN] getNet]
   }
-  set out_input [::top_chain_end $net]
-  if {$out_input eq ""} {
-    error "top_scan_reorder.tcl: the top part of chain $chain ends on no scan-out buffer"
+  if {$pin eq ""} {
+    error "top_scan_reorder.tcl: chain $chain ends on no scan-out buffer"
   }
+  set out_input $pin
 
   # NEW ORDER
   set groups [dict create]

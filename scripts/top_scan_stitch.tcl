@@ -189,6 +189,25 @@ proc ::top_clear_end {order chain} {
   return $order
 }
 
+# Joins the flops of an order QN to SI after the net first, lists them and
+# returns the net of the last QN.
+proc ::top_stitch {block listing chain order first} {
+  set previous $first
+  set position 0
+  foreach entry $order {
+    set inst [lindex $entry 0]
+    [$inst findITerm SI] connect $previous
+    puts $listing "$chain $position [$inst getName]"
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block [$inst getName]_scan_out]
+      [$inst findITerm QN] connect $previous
+    }
+    incr position
+  }
+  return $previous
+}
+
 # STITCH
 set row_height [expr {round(1.08 * $dbu)}]
 set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
@@ -283,23 +302,11 @@ foreach slice $slices {
     [$buffer findITerm A] connect [$pin getNet]
     set previous [odb::dbNet_create $block scan_segment_buffer_${chain}_net]
     [$buffer findITerm Y] connect $previous
-    set position 0
     if {[llength $order]} {
       set order [::top_clear_end $order $chain]
     }
-    foreach entry $order {
-      set inst [lindex $entry 0]
-      [$inst findITerm SI] connect $previous
-      puts $listing "$chain $position [$inst getName]"
-      set previous [[$inst findITerm QN] getNet]
-      if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block [$inst getName]_scan_out]
-        [$inst findITerm QN] connect $previous
-      }
-      incr position
-    }
-    $tail connect $previous
-    utl::info FLW 633 "Chain $chain: $position top flops after $slice chain $slice_chain."
+    $tail connect [::top_stitch $block $listing $chain $order $previous]
+    utl::info FLW 633 "Chain $chain: [llength $order] top flops after $slice chain $slice_chain."
   }
   incr slice_index
 }
@@ -335,21 +342,9 @@ dict for {port chains} $plan {
       [::top_half_order [lrange $members $middle end] 0 $row_height]]
     set order [::top_clear_end $order $chain]
 
-    set previous [::top_scan_input $block $chain]
-    set position 0
-    foreach entry $order {
-      set inst [lindex $entry 0]
-      [$inst findITerm SI] connect $previous
-      puts $listing "$chain $position [$inst getName]"
-      set previous [[$inst findITerm QN] getNet]
-      if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block [$inst getName]_scan_out]
-        [$inst findITerm QN] connect $previous
-      }
-      incr position
-    }
-    [::top_scan_output $block $chain] connect $previous
-    utl::info FLW 632 "Chain $chain on $port: $position flops."
+    set chain_end [::top_stitch $block $listing $chain $order [::top_scan_input $block $chain]]
+    [::top_scan_output $block $chain] connect $chain_end
+    utl::info FLW 632 "Chain $chain on $port: [llength $order] flops."
   }
 }
 close $listing
