@@ -128,21 +128,25 @@ Hand-off views
        routing obstructions
      - chip floorplan and routing
    * - Liberty
-     - timing models of ``tsd_top`` and ``tsd_slice`` at the slow and fast
-       corners
+     - timing models of ``tsd_top`` and ``tsd_slice`` at the slow, typical
+       and fast corners, each written in a session of its own from the SDC
+       without its driving cell
      - chip timing, and the top's model is the timing model for the mesh
        stop
    * - netlist
      - Verilog of each level after routing
      - chip timing and simulation
    * - SPEF
-     - parasitics of each level at each corner
+     - parasitics of each level, one file for all corners, since the kit
+       has one set of extraction rules
      - flat timing
    * - SDC
-     - constraints of each level by mode (``func``, ``shift``)
+     - constraints of each level by mode (``func``, ``shift``); the port
+       budgets are set against the registers' mean clock arrival by a helper
+       of the sign-off command, which the SDC sources
      - chip timing
    * - pin placement
-     - the top's pin positions and layers
+     - the top's pin positions and layers, in its LEF
      - placing the mesh stop against the notch
    * - partition budgets
      - the slice's port budgets (*Partition budgets*)
@@ -156,6 +160,5 @@ Rebuilding the views
 
 ``make signoff`` rebuilds every level from a clean checkout to GDS and runs
 sign-off on it. ``make views`` then writes the hand-off views from the routed
-databases. The README describes the build and the tools it needs. Until
-sign-off passes at every level, the views come from the best routed database,
-and the README says that the design is not signed off.
+databases into ``build/handoff``, a folder a level. The README describes the
+build and the tools it needs, and says which levels are signed off.
