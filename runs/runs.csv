@@ -16,4 +16,4 @@ top-05-views,tsd_top,6_final,0.135,0.000,0.010,0,0,7836,"tree on views of the sl
 top-06-route,tsd_top,6_final,0.133,0.000,0.009,0,0,7717,"centre-line M7 pairs and pad feed points (drop 1.32%), lower scan ports at the bottom edge, balance on the slice's mean"
 top-07-route,tsd_top,6_final,0.114,0.000,0.006,0,38,7728,"scan ports back on the top edge; first whole sign-off: all pass but drc (38 M4.S.2 in the slices) and levels"
 slice-10-eco,tsd_slice,6_final,0.115,0.000,0.009,0,,9201,"110 V4 supply vias at the tag SRAMs' pin edges removed in the final stage"
-top-08-chains,tsd_top,6_final,0.125,0.000,0.004,0,0,7952,"segments of 69 or 70 top flops after each slice chain: 722 flops a chain at most; ahead of the slices equiv failed on the slices' scan_in"
+top-08-chains,tsd_top,6_final,0.148,0.000,0.005,0,0,7703,"segments of 69 or 70 top flops after each slice chain, 722 flops a chain at most; whole sign-off run: SIGNOFF PASS"

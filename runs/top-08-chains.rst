@@ -76,3 +76,44 @@ The shift simulation passes through all 73 chains (``make scan-shift-top``:
 15,286 bits, none wrong). Flat timing passes in both modes at both corners
 (``make top-flat-timing``), and every target of ``make top-targets`` that the
 layout gives is met.
+
+Whole sign-off run
+------------------
+
+The whole run of commit f0d191f, made from a copy of that commit, took 75
+minutes on twelve cores::
+
+  PASS  equiv        6 of 6 items passed, 212 s
+  PASS  mutants      2 of 2 items passed, 1158 s
+  PASS  lvs          7 of 7 items passed, 1426 s
+  PASS  ir           2 of 2 items passed, 1879 s
+  PASS  drc          3 of 3 items passed, 4480 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS tsd_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - value
+   * - setup slack, func SS / TT / FF
+     - +147.8 / +326.7 / +385.7 ps
+   * - hold slack, func SS / TT / FF
+     - +6.5 / +7.2 / +4.9 ps
+   * - setup slack, shift SS
+     - +684.1 ps
+   * - static drop, VDD
+     - 1.32% (9.2 mV)
+   * - power on the workload
+     - 394.1 mW
+   * - coverage, lines / branches
+     - 99.4% / 99.0%
+   * - mutants, all / control
+     - 100% / 95%
+   * - DRC markers beyond a stock block's
+     - 0 (415,507 in rules that stock blocks break too)
+   * - cells of both levels
+     - 182,001
+
+The DRC ran on 479 of the die's 2,392 windows. Unchecked here: the other
+windows.

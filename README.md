@@ -11,41 +11,55 @@ macros (`fakeram_256x64`) in all.
 
 *The routed top (`make top-routed-image`, scaled down). The routed slice is in `doc/images/tsd_slice_routed.png`.*
 
-**Status: not signed off.** The slice passes every sign-off check but its
-mutation bar and its figure record. The top is routed to GDS and its sign-off
-is open (see below). Both levels' open items stand in `signoff/pending`.
+**Status: signed off.** The whole sign-off runs of both levels end in
+SIGNOFF PASS: `tsd_slice` (run slice-10-eco) and `tsd_top` with the eight
+slices merged into its GDS (run top-08-chains), which also holds the slice's
+run to the same GDS and RTL. `signoff/pending` is empty. What was not run or
+stays weak is listed below.
 
 ## Targets and results
 
-The figures come from the layouts and runs of commit 31a45e6 ("Top flow:
-scan, clock trunk, routing, GDS and flat timing"), whose RTL and bench are
-those of this commit. Each row names the run that made it; run records are
-in `runs/`, and `runs/runs.csv` holds the table of runs.
+The figures come from the whole sign-off runs of commit f0d191f (`tsd_top`)
+and eb52c15 (`tsd_slice`), made from copies of those commits, and from the
+project's own scripts on the same layouts. Later commits change the
+documents and the form of the top's scan scripts, which rebuild the same
+layout, and leave the RTL, the bench and the constraints as they were. Each row names the run that made
+it; run records are in `runs/`, `runs/runs.csv` holds the table of runs and
+`runs/signoff.csv` the figures of the last whole sign-off runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, uniform hashing | at least 1.98 requests per cycle | 2.000 | bench `+test=workload` (sign-off `bench`) |
 | invalidation latency, no contention | at most 14 cycles | 9 | bench `+test=latency` |
-| fills into a full directory | reported | 1.98 requests per cycle | bench `+test=fill_full` |
-| invalidations alone | reported | 1.99 requests per cycle | bench `+test=inv_only` |
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns | slice +115 ps setup; top +100 ps setup (estimate: a sign-off reading of the timing, logic, power and ir groups only) | slice-09-signoff; top-05-views |
-| hold at FF | 0 ps | slice +9.0 ps; top +5.3 ps (same reading) | slice-09-signoff; top-05-views |
-| clock skew through the hierarchy | at most 100 ps | 66 ps at SS (flat) | top-05-views, `scripts/flat_timing.tcl` |
-| clock insertion through the hierarchy | at most 600 ps | 438 ps at SS (slice registers behind the top's tree) | top-05-views |
-| slice register skew, insertion | (share of the above) | 25.5 ps, 188.5 ps | slice-09-signoff |
-| SLVT share of cells | at most 35% | slice 1.0% | `make slice-targets` |
-| static IR drop, slice share | at most 0.4% | 0.19% | slice-08-pdn, slice-09-signoff |
-| static IR drop, top share | at most 1.6% | 3.5% (open) | the same reading, `ir` |
-| partition outline, utilization | about 1:2, 54% | 190.08 x 95.04 um, 52.1% | slice-09-signoff |
+| fills into a full directory | reported | 1.967 requests per cycle | bench `+test=fill_full` |
+| invalidations alone | reported | 1.986 requests per cycle | bench `+test=inv_only` |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns | slice +115.0 ps setup; top +147.8 ps; flat, both levels +108.7 ps | slice-10-eco; top-08-chains; `make top-flat-timing` |
+| hold, all corners | 0 ps | slice +9.0 ps; top +4.9 ps (FF); flat +6.1 ps (FF) | the same |
+| clock skew through the hierarchy | at most 100 ps | 62.8 ps at SS, 35.2 ps at FF | top-08-chains, `make top-targets` |
+| clock insertion through the hierarchy | at most 600 ps | 486.9 ps at SS | top-08-chains, `make top-targets` |
+| slice register skew, insertion | (share of the above) | 47.6 ps, 245.4 ps late (187.7 ps mean) | `make slice-targets` |
+| SLVT share of cells | at most 35% | slice 1.0%, top 1.6% | `make slice-targets`, `make top-targets` |
+| scan chains | at most about 1,000 flops a chain | 722 at most (73 chains: 64 through the slices with a top segment each, 8 of the top, 94 flops on the fabric clock) | top-08-chains, `make scan-shift-top` |
+| static IR drop, per rail | at most 2% over both levels | slice 0.19%, top 1.32% (VDD), 1.51% together | slice-10-eco, top-08-chains (`ir`), `doc/power.rst` |
+| partition outline, utilization | about 1:2, 54% | 190.08 x 95.04 um, 52.1% | slice-10-eco |
 | channels between partitions | at most 12 um | 5.184 um | top-02-place |
-| routing layers | slice M1 to M6, top to M7, M8 and M9 power | as limited; nothing of the slice above M6 | slice-09-signoff, `make slice-targets` |
-| slice cells (planned 24,000, locked ceiling 48,000) | size check: 1.5 x 48,000 | 17,522 at `PENDING_ENTRIES` = 24 | slice-09-signoff `size` |
-| top cells (planned 15,000, locked ceiling 30,000) | size check: 1.5 x 30,000 | 41,825 logic cells | the same reading |
-| whole design as placed (plan 207,000) | | about 182,000 cells and 64 SRAMs | 8 x slice + top |
-| die outline (L, bounding box) | | 513.216 x 452.52 um, 226,440 um2 | top-02-place |
+| routing layers | slice M1 to M6, top to M7, M8 and M9 power | as limited | sign-off `routing`, `make slice-targets`, `make top-targets` |
+| slice cells (planned 24,000, locked ceiling 48,000) | size check: 1.5 x 48,000 | 17,532 at `PENDING_ENTRIES` = 24 | sign-off `size` |
+| top cells (planned 15,000, locked ceiling 30,000) | size check: 1.5 x 30,000 | 42,012 synthesized (41,825 logic) | sign-off `size` |
+| whole design as placed (plan 207,000) | | 182,001 cells and 64 SRAMs | sign-off figure `all_levels_cells` |
+| die outline (L, bounding box) | goal at freeze: 232,240.6 um2 | 513.216 x 452.52 um, 232,240.5 um2 (226,440 inside the L) | sign-off `goals` |
+| coverage of the RTL | 90% of lines and branches | top's bench: 99.4% lines, 99.0% branches; slice alone 100%, 98.8% | sign-off `coverage` |
+| mutation check | 85% of 30, 70% of 20 in control | slice 28 of 30, 20 of 20; top 30 of 30, 19 of 20 | sign-off `mutants` |
 
 Figures that rest on the SRAM's typical-only timing view are estimates: every
 path through `fakeram_256x64` carries a 10% derate on that view.
+
+## RTL freeze
+
+The RTL is frozen at commit 85a7104. A later change needs a reason from a
+report, a review finding or a failing test. The outlines at freeze stand as
+goals on `die_area_um2` in both sign-off configurations (plan, section RTL
+freeze and outline).
 
 ## What is closed and what is open
 
@@ -56,56 +70,61 @@ Closed:
   integration notes;
 - the two Murphi models (`make model`, 6 configurations, each under five
   minutes) and their 15 rule switches, each of which gives a counterexample;
-- the full RTL at `PENDING_ENTRIES` = 24, the value in 8 to 24 nearest the
-  planned slice size (run slice-01-synth);
-- the bench: 12 runs, 10 s of simulation, passing under the sign-off
-  command; the mutation check of `tsd_top` catches 30 of 30 over all
-  modules and 19 of 20 in control logic;
-- the slice: routed, every sign-off check passes but the two below;
-- the top: placed, clock tree, routed to GDS with the slice GDS merged; flat
-  timing of the nearest and farthest pair in both modes at both corners met
-  (top-05-views);
-- the four-state start check (`make fourstate`), the slice's shift
-  simulation through all eight chains (`make scan-shift-slice`), the
-  equivalence proof of the placed slice, and the floorplan check, each also
-  seen to fail on a damaged input.
+  every counterexample is a named directed case of the bench and passes;
+- the full RTL at `PENDING_ENTRIES` = 24, frozen;
+- the bench: 12 runs, 17.5 s of simulation, passing under the sign-off
+  command, with coverage and mutation checks above their bars at both levels;
+- the slice: routed to GDS, SIGNOFF PASS in its whole run (slice-10-eco);
+- the top: SIGNOFF PASS in its whole run (top-08-chains), clock trunk, scan
+  chains of at most 722 flops, routed to GDS with the slice GDS merged, every
+  scan, AHB-Lite, clock and reset port on the top edge; flat timing of the
+  nearest and farthest pair in both modes at both corners met, with every
+  slice port within its partition budget (`make top-flat-timing`); skew,
+  insertion, SLVT share, layers and the drop of both levels met
+  (`make top-targets`);
+- the project's own checks, each seen to fail on a damaged input: the
+  four-state start (`make fourstate`, also a planted fault of the sign-off
+  run), the shift simulations of the slice's 8 chains and the top's 73
+  (`make scan-shift-slice`, `make scan-shift-top`), the equivalence proof of
+  the placed slice, the floorplan check, flat timing and the targets script;
+- `make signoff` and `make views` (hand-off GDS, LEF, Liberty per corner,
+  netlist, SPEF and SDC of both levels in `build/handoff`).
 
-Open (each in `signoff/pending` with its figure, or listed here):
+Open or not done:
 
-- `tsd_slice:mutants`: the slice's own draw catches 21 of 30 over all
-  modules (bar 85%) and 19 of 20 in control logic (bar 70%, passes). The
-  survivors are in the pending table's replay order and single entries'
-  acknowledgment terms.
-- `tsd_slice:record`: `runs/signoff.csv` holds the slice's layout, timing
-  and logic figures from a `--record` run with `--only`; no whole run has
-  compared them yet.
-- The top's sign-off: no whole run has been made. A reading of its timing,
-  logic, power and ir groups gave the figures above and a static IR drop of
-  3.5% against its 1.6% share (`tsd_top:ir` in `signoff/pending`); the DRC,
-  LVS and levels checks of the top have not been read.
-- The top's shift simulation through its own nine chains has not been run;
-  only the slice's has.
-- The models' counterexamples are named as directed bench cases in
-  `doc/models.rst`. The bench reaches their orders inside its runs, but not
-  as cases of those names, and the cases for the two model findings
-  (`hint_during_fill`, `fill_lost_in_reset`) are open.
-- Coverage is not yet in CI, and RTL freeze is not declared.
+- `make signoff` has not been run as one command. Its steps were run one by
+  one, and a clean copy of commit eb52c15 rebuilt both levels
+  (`make slice-final slice-views top-final`, about 15 minutes on four
+  threads) to the same netlists and DEF as the runs, with GDS that differ
+  only in their structures' time stamps. The later scan changes of the top
+  were rebuilt twice, in two work folders, to the same netlist and DEF.
+- The sign-off DRC draws a fifth of the windows of each die (479 of 2,392 at
+  the top). A second draw of the slice's windows (`--seed 2`) also passed;
+  the windows that no run drew are unchecked.
+- The locked limits files do not yet carry the `die_area_um2` goals; they
+  stand in the two sign-off configurations.
+- The hand-off SDC sources the sign-off command's helper for its port
+  budgets, so an integrator needs that file or the budgets written out.
 - Known weaknesses: a burst of invalidation misses to one slice completes at
   about one per three cycles, slower than its request rate (uniform traffic
   does not reach it); an AHB-Lite address phase given in the first three
   `fab_clk` edges after `fab_rst_n` rises is lost with an OKAY response, as
-  the interface states; one control mutant (the input queue's credit return
-  during start-up) cannot be reached from the ports; the ring's handling of
-  a bad-parity word cannot be reached from the top either, since the
-  configuration master only sends good words.
+  the interface states; two slice mutants cannot be seen at the ports (an
+  inverted clock on the input queue's clock gate, whose registers then load
+  the same value half a cycle early, and a bit of the completion word while
+  its valid is low), nor one of the top's control mutants (the input queue's
+  credit return during start-up); the ring's handling of a bad-parity word
+  cannot be reached from the top, since the configuration master only sends
+  good words; the scan reorder, targets and post-tree scripts of the two
+  levels share some 15 to 20 lines each.
 
 ## Building and testing
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs, as
 separate checks that it counts:
 
-- the sign-off command's `lock`, `design`, `bench` and `mutants` checks of
-  `tsd_top`, and `lock` and `design` of `tsd_slice`;
+- the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants`
+  checks of `tsd_top`, and `lock` and `design` of `tsd_slice`;
 - the slice's flow through global placement, which fails on an unconstrained
   endpoint, a constraint that matches nothing, an illegal macro or an
   unconnected supply;
@@ -116,8 +135,8 @@ separate checks that it counts:
 - each of the project's own checks once on a damaged input, where it must
   fail.
 
-On this machine a clean copy took about 16 minutes for the first check (the
-mutation check is most of it) and 12 minutes for the rest.
+On this machine a clean copy took about 32 minutes, 18 of them in the first
+check, while sign-off runs loaded the machine.
 
 Other targets:
 
@@ -126,9 +145,13 @@ Other targets:
 | `make model` | the two Murphi protocol models (needs the Debian package `rumur`) |
 | `make fourstate` | the whole design from an unknown start through both resets; no control output may be unknown |
 | `make scan-shift-slice` | shifts random bits through every chain of the routed slice |
+| `make scan-shift-top` | the same through all 73 chains of the routed top, with the slices' netlists |
+| `make top-flat-timing` | flat timing of both levels' routed netlists and parasitics, each mode and corner, against the partition budgets |
+| `make slice-targets`, `make top-targets` | the targets that sign-off does not measure: skew and insertion through both levels, SLVT share, utilization, layers, drop of both levels |
+| `make views` | the hand-off views of both levels in `build/handoff` |
 | `make slice-synth`, `slice-place`, `slice-final`, `slice-views` | the slice flow by stage |
 | `make top-synth`, `top-place`, ... | the top flow by stage |
-| `make signoff` | both levels from a clean checkout to GDS, then the sign-off command and the project's own scripts |
+| `make signoff` | both levels from a clean checkout to GDS, then the sign-off command, the project's own scripts and the views (`scripts/signoff.sh`; `THREADS=N`, `RECORD=--record`) |
 
 The build writes to `build/`. The project needs the machine's sign-off
 command `signoff` (the project's sign-off: only its `SIGNOFF PASS` is signed
