@@ -135,8 +135,9 @@ separate checks that it counts:
 - each of the project's own checks once on a damaged input, where it must
   fail.
 
-On this machine a clean copy took about 32 minutes, 18 of them in the first
-check, while sign-off runs loaded the machine.
+On this machine a clean copy of commit 79ce436 took about 20 minutes, 11 of
+them in the first check, and 32 minutes while sign-off runs loaded the
+machine.
 
 Other targets:
 
