@@ -751,5 +751,5 @@ The outlines at freeze:
 The slice's 54% of the planning estimate gives its outline. At 17,500 cells
 the routed slice fills 52.1% of it, and we keep the outline rather than
 shrinking it, because the top's bands, channels and spine are drawn on it.
-Each bounding box stands as a goal on ``die_area_um2`` in the level's sign-off
-configuration, at most the value above.
+Each bounding box stands as a goal on ``die_area_um2`` in the level's locked
+limits, at most the value above.

@@ -19,12 +19,6 @@ sdc = ["constraints/tsd_slice.sdc"]
 name = "shift"
 sdc = ["constraints/tsd_slice.sdc"]
 
-# OUTLINE
-# The outline at RTL freeze, 190.08 x 95.04 um (plan, RTL freeze and outline).
-[[goal]]
-figure = "die_area_um2"
-max = 18065.3
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

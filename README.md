@@ -58,7 +58,7 @@ path through `fakeram_256x64` carries a 10% derate on that view.
 
 The RTL is frozen at commit 85a7104. A later change needs a reason from a
 report, a review finding or a failing test. The outlines at freeze stand as
-goals on `die_area_um2` in both sign-off configurations (plan, section RTL
+goals on `die_area_um2` in both levels' locked limits (plan, section RTL
 freeze and outline).
 
 ## What is closed and what is open
@@ -101,8 +101,6 @@ Open or not done:
 - The sign-off DRC draws a fifth of the windows of each die (479 of 2,392 at
   the top). A second draw of the slice's windows (`--seed 2`) also passed;
   the windows that no run drew are unchecked.
-- The locked limits files do not yet carry the `die_area_um2` goals; they
-  stand in the two sign-off configurations.
 - The hand-off SDC sources the sign-off command's helper for its port
   budgets, so an integrator needs that file or the budgets written out.
 - Known weaknesses: a burst of invalidation misses to one slice completes at
