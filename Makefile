@@ -12,7 +12,7 @@ include $(ROOT)/flow/slice/slice.mk
 include $(ROOT)/flow/top/top.mk
 -include $(ROOT)/model/model.mk
 
-.PHONY: help ci ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan signoff views
+.PHONY: help ci ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan ci-floorplan-top signoff views
 
 help:
 	@echo "make ci        the checks that run on every landing (see README)"
@@ -45,6 +45,11 @@ ci-floorplan: slice-ci
 	$(MAKE) -f $(ROOT)/Makefile $(SLICE_RESULTS)/3_3_place_gp.def
 	python3 $(ROOT)/scripts/check_floorplan.py --layout $(SLICE_RESULTS)/3_3_place_gp.def \
 	  --config $(ROOT)/flow/slice/config.mk --chains $(SLICE_RESULTS)/scan_chains.txt
+
+ci-floorplan-top: top-ci-early
+	python3 $(ROOT)/scripts/check_floorplan.py --level top --layout $(TOP_EARLY_INPUT) \
+	  --config $(ROOT)/flow/top/config.mk --chains $(TOP_RESULTS)/scan_chains.txt \
+	  --slice-lef $(TOP_SLICE_LEF) --slice-chains $(TOP_SLICE_RESULTS)/scan_chains.txt
 
 # SLICE VIEWS
 # The top is synthesized and timed against these. A clean checkout writes

@@ -17,6 +17,18 @@ floorplan_rejects_bad_layout() {
   grep '^FAIL  pins_layers' build/ci/bad_pins.out
 }
 
+# The top's check must reject a layout with one request pin moved from the notch to the die's left edge.
+floorplan_rejects_bad_top() {
+  local results=build/flow-top/results/asap7/tsd_top/base
+  sed '/^    - req0_valid + NET req0_valid/,/;/s/FIXED ( -\?[0-9]* /FIXED ( 100 /' "$results/3_place.def" > build/ci/bad_top_pins.def
+  if python3 scripts/check_floorplan.py --level top --layout build/ci/bad_top_pins.def --config flow/top/config.mk \
+    --chains "$results/scan_chains.txt" --slice-lef build/views/tsd_slice.lef \
+    --slice-chains build/flow-slice/results/asap7/tsd_slice/base/scan_chains.txt > build/ci/bad_top_pins.out; then
+    return 1
+  fi
+  grep '^FAIL  pins_mesh_left' build/ci/bad_top_pins.out
+}
+
 # The proof must fail on a netlist with one AND gate turned into an OR gate.
 equivalence_rejects_bad_netlist() {
   if make ci-equivalence EQUIV_DAMAGE='0,/AND2x2_ASAP7_75t_L /s//OR2x2_ASAP7_75t_L /' EQUIV_FOLDER=equivalence/damaged; then
@@ -30,7 +42,9 @@ step slice_flow make ci-slice-flow
 step equivalence make ci-equivalence
 step early make ci-early SLICE_VIEWS_STAGE=3_place
 step floorplan make ci-floorplan
+step floorplan_top make ci-floorplan-top SLICE_VIEWS_STAGE=3_place
 step floorplan_bad_input floorplan_rejects_bad_layout
+step floorplan_top_bad_input floorplan_rejects_bad_top
 step equivalence_bad_input equivalence_rejects_bad_netlist
 
 summary

@@ -41,7 +41,8 @@ export MACRO_PLACEMENT_TCL = $(TOP_HOOKS)/partitions.tcl
 # and below it, which clears the 5.184 um channels between bands of rows altogether.
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 2.7
-# Cells keep 2.16 um off the partitions, room for the wires that leave their pins to turn.
+# Global placement keeps cells 2.16 um off the partitions, room for the wires that leave their pins to
+# turn. Legalization can still place a cell at the rows' end, 1.08 um from the spine edge.
 export MACRO_PLACE_HALO = 2.16 2.16
 export PDN_TCL = $(TOP_HOOKS)/pdn.tcl
 

@@ -129,7 +129,9 @@ separate checks that it counts:
 - the proof that the netlist of that placement equals the RTL;
 - `signoff run --early` on both levels;
 - `scripts/check_floorplan.py`, which holds the placed slice to the floorplan
-  and scan targets;
+  and scan targets, and the placed top to its outline, bands, channels,
+  partition pins, port edges, routing layers and scan chains
+  (`make ci-floorplan-top`);
 - each of the project's own checks once on a damaged input, where it must
   fail.
 
