@@ -6,28 +6,73 @@ STEP_LOGS=build/signoff-steps
 mkdir -p "$STEP_LOGS"
 source scripts/steps.sh
 threads=${THREADS:-8}
+check_threads=${CHECK_THREADS:-6}
 record=${RECORD:-}
 
-# A build step that fails ends the run, since every later step reads its results.
+# A build step that fails ends the run, since every later step reads its
+# results. Checks already running in the background finish first.
 build() {
-  step "$@" || { summary; exit 1; }
+  step "$@" || { wait; summary; exit 1; }
+}
+
+# A group of checks in the background. It leaves its counts in a file, which
+# collect adds to this shell's.
+group() {
+  local name=$1
+  shift
+  rm -f "$STEP_LOGS/$name.counts"
+  (
+    passed=0 failed=0 failures=()
+    "$@"
+    echo "$passed $failed ${failures[*]}" > "$STEP_LOGS/$name.counts"
+  ) &
+}
+
+collect() {
+  wait "$1"
+  local counts
+  if ! counts=$(cat "$STEP_LOGS/$2.counts" 2>/dev/null); then
+    failed=$((failed + 1))
+    failures+=("$2")
+    echo "FAIL  $2 (the group left no counts)"
+    return
+  fi
+  set -- $counts
+  passed=$((passed + $1))
+  failed=$((failed + $2))
+  shift 2
+  failures+=("$@")
+}
+
+slice_checks() {
+  step slice_signoff make slice-signoff SLICE_THREADS="$check_threads" \
+    SLICE_SIGNOFF_ARGS="--out build/signoff/tsd_slice $record"
+  step slice_targets make slice-targets SLICE_THREADS="$check_threads"
+  step slice_scan_shift make scan-shift-slice
+}
+
+top_checks() {
+  step top_flat_timing make top-flat-timing TOP_THREADS="$check_threads"
+  step top_targets make top-targets TOP_THREADS="$check_threads"
+  step top_scan_shift make scan-shift-top
+  step fourstate make fourstate
 }
 
 # SLICE
 build slice_layout make slice-final SLICE_THREADS="$threads"
 build slice_views make slice-views SLICE_THREADS="$threads"
-step slice_signoff make slice-signoff SLICE_THREADS="$threads" \
-  SLICE_SIGNOFF_ARGS="--out build/signoff/tsd_slice $record"
-step slice_targets make slice-targets SLICE_THREADS="$threads"
-step slice_scan_shift make scan-shift-slice
 
 # TOP
+# The slice's checks run beside the top's layout. The top's sign-off run
+# reads the slice's report (check levels), so it waits for them.
+group slice slice_checks
+slice_group=$!
 build top_layout make top-final TOP_THREADS="$threads"
+group top top_checks
+top_group=$!
+collect "$slice_group" slice
 step top_signoff make top-signoff TOP_THREADS="$threads" TOP_SIGNOFF_ARGS="$record"
-step top_flat_timing make top-flat-timing TOP_THREADS="$threads"
-step top_targets make top-targets TOP_THREADS="$threads"
-step top_scan_shift make scan-shift-top
-step fourstate make fourstate
+collect "$top_group" top
 
 # HAND-OFF
 step views make views TOP_THREADS="$threads" SLICE_THREADS="$threads"
