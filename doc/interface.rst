@@ -604,13 +604,28 @@ reset of the core domain alone makes AHB-Lite accesses that need it end with
 an error response (see Registers).
 
 Each reset is taken through a synchronizer, so inside the directory it ends
-on the third rising edge of its clock after the port rises. For the
-AHB-Lite slave the fabric reset therefore ends at the fourth rising edge of
-``fab_clk`` after ``fab_rst_n`` rises: that is the first edge at which an
-address phase is taken. The master must keep the bus idle until then, as a
-master reset by ``fab_rst_n`` through a synchronizer of the same depth does.
-``ahb_hreadyout`` is high throughout the reset, as AHB-Lite requires, so an
-address phase given earlier is lost with an OKAY response.
+on the third rising edge of its clock after the port rises. The AHB-Lite
+slave and the register crossing are therefore out of reset from the fourth
+rising edge of ``fab_clk`` after ``fab_rst_n`` rises, or the fifth when the
+synchronizer's first stage resolves late.
+
+The master may start a transfer at any edge after ``fab_rst_n`` rises. An
+address phase that comes before the slave is out of reset is taken, and
+``ahb_hreadyout`` is held low in its data phase until the slave is out of
+reset. The transfer then ends as it would at any other time, with the ERROR
+response for a core-domain register while the core domain is in reset. Such
+a transfer sees at most two more wait states than usual, or three when the
+first stage resolves late. Should ``fab_rst_n`` fall again before the slave
+is out of reset, the waiting transfer is dropped along with the master's own
+state, and ``ahb_hreadyout`` rises.
+
+A fabric reset reaches the slave at the fourth rising edge of ``fab_clk``
+after ``fab_rst_n`` falls, so a data phase in progress may still end in the
+first cycles of the reset. From then until ``fab_rst_n`` rises,
+``ahb_hreadyout`` is high and ``ahb_hresp`` low, as AHB-Lite requires. The
+master must keep ``ahb_htrans`` IDLE while ``fab_rst_n`` is low. From a
+start with every flop unknown, both outputs are known after the seventh
+rising edge of ``fab_clk`` in the first reset.
 
 Registers
 ---------

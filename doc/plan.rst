@@ -753,3 +753,21 @@ the routed slice fills 52.1% of it, and we keep the outline rather than
 shrinking it, because the top's bands, channels and spine are drawn on it.
 Each bounding box stands as a goal on ``die_area_um2`` in the level's locked
 limits, at most the value above.
+
+RTL changes after freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - reason
+   * - ``tsd_ahb_slave``
+     - An address phase seen while the synchronized fabric reset is still
+       low is taken and waits in its data phase, with ``ahb_hreadyout`` low,
+       until the slave and the register crossing are out of reset. It is
+       then served as usual. A three-bit shift of such address phases drops
+       the transfer if the slave is still in reset four edges later, because
+       ``fab_rst_n`` must then have fallen again.
+     - Review finding V1: a transfer at the first edges after ``fab_rst_n``
+       rose was dropped with an OKAY response.

@@ -36,12 +36,21 @@ module tsd_ahb_slave (
   reg [11:0] address;
   reg        write;
   reg        word_size;
+  reg [2:0]  early_taken;           // address phases taken in reset, by age
 
   // ADDRESS PHASE
   // The transfer request is htrans[1], high for NONSEQ and SEQ.
   // Every transfer gets at least one wait state, so that hreadyout, hresp
   // and hrdata all leave from flops.
   wire transfer = ahb_hsel && ahb_transfer_request && ahb_hready;
+
+  // The master is idle during its own reset, so an address phase seen while
+  // the synchronized reset is still low comes after fab_rst_n rose. It waits
+  // in DECODE until the slave is out of reset, which takes at most four more
+  // edges. A longer wait means that fab_rst_n fell again and the master has
+  // dropped the transfer, so the slave drops it too.
+  wire early_wait = transfer || early_taken != 3'b000;
+  wire decode = state == DECODE && fab_reset_n;
 
   always @(posedge fab_clk) begin
     if (transfer) begin
@@ -59,7 +68,7 @@ module tsd_ahb_slave (
 
   wire [31:0] fabric_value = is_id ? ID_VALUE : {31'd0, core_ready};
 
-  assign crossing_start = state == DECODE && !refused && is_core;
+  assign crossing_start = decode && !refused && is_core;
   assign crossing_abort = state == CORE && !crossing_done && !core_ready;
   assign crossing_write = write;
   assign crossing_index = address[3:2];
@@ -69,10 +78,12 @@ module tsd_ahb_slave (
   // An error takes two cycles with hresp high, the first with hreadyout low.
   always @(posedge fab_clk) begin
     if (!fab_reset_n) begin
-      state <= IDLE;
-      ahb_hreadyout <= 1'b1;
+      early_taken <= {early_taken[1:0], transfer};
+      state <= early_wait ? DECODE : IDLE;
+      ahb_hreadyout <= !early_wait;
       ahb_hresp <= 1'b0;
     end else begin
+      early_taken <= 3'b000;
       case (state)
         IDLE: begin
           ahb_hresp <= 1'b0;
@@ -109,7 +120,7 @@ module tsd_ahb_slave (
   end
 
   always @(posedge fab_clk) begin
-    if (state == DECODE && !refused && !is_core && !write)
+    if (decode && !refused && !is_core && !write)
       ahb_hrdata <= fabric_value;
     else if (state == CORE && crossing_done && !write)
       ahb_hrdata <= crossing_read_data;
