@@ -2,3 +2,6 @@
 # final report. The values are those of the extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# NOTCH
+source [file join [file dirname [info script]] notch_check.tcl]
