@@ -619,13 +619,14 @@ first stage resolves late. Should ``fab_rst_n`` fall again before the slave
 is out of reset, the waiting transfer is dropped along with the master's own
 state, and ``ahb_hreadyout`` rises.
 
-A fabric reset reaches the slave at the fourth rising edge of ``fab_clk``
-after ``fab_rst_n`` falls, so a data phase in progress may still end in the
-first cycles of the reset. From then until ``fab_rst_n`` rises,
-``ahb_hreadyout`` is high and ``ahb_hresp`` low, as AHB-Lite requires. The
-master must keep ``ahb_htrans`` IDLE while ``fab_rst_n`` is low. From a
-start with every flop unknown, both outputs are known after the seventh
-rising edge of ``fab_clk`` in the first reset.
+While ``fab_rst_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` low,
+as AHB-Lite requires. The port level forces both through one gate each, so
+they hold from the moment ``fab_rst_n`` falls, and from the start of the
+first reset whatever state the flops start in. A transfer in progress when
+``fab_rst_n`` falls is abandoned. The slave's state is reset at the fourth
+rising edge of ``fab_clk`` after the fall, so a core-domain write taken just
+before the fall may still reach its register. The master must keep
+``ahb_htrans`` IDLE while ``fab_rst_n`` is low.
 
 Registers
 ---------

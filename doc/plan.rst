@@ -768,6 +768,10 @@ RTL changes after freeze:
        until the slave and the register crossing are out of reset. It is
        then served as usual. A three-bit shift of such address phases drops
        the transfer if the slave is still in reset four edges later, because
-       ``fab_rst_n`` must then have fallen again.
+       ``fab_rst_n`` must then have fallen again. The port level of
+       ``fab_rst_n`` forces ``ahb_hreadyout`` high and ``ahb_hresp`` low
+       during reset, which the synchronized reset did only from the fourth
+       edge.
      - Review finding V1: a transfer at the first edges after ``fab_rst_n``
-       rose was dropped with an OKAY response.
+       rose was dropped with an OKAY response, and ``ahb_hreadyout`` could
+       stay low for three edges into a reset.

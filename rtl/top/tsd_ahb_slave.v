@@ -2,6 +2,7 @@
 module tsd_ahb_slave (
   input  wire        fab_clk,
   input  wire        fab_reset_n,
+  input  wire        fab_port_reset_n,   // fab_rst_n itself, for the outputs only
   input  wire        ahb_hsel,
   input  wire [11:0] ahb_haddr,
   input  wire        ahb_transfer_request,
@@ -10,8 +11,8 @@ module tsd_ahb_slave (
   input  wire [31:0] ahb_hwdata,
   input  wire        ahb_hready,
   output reg  [31:0] ahb_hrdata,
-  output reg         ahb_hreadyout,
-  output reg         ahb_hresp,
+  output wire        ahb_hreadyout,
+  output wire        ahb_hresp,
 
   input  wire        core_ready,
   output wire        crossing_start,
@@ -36,12 +37,14 @@ module tsd_ahb_slave (
   reg [11:0] address;
   reg        write;
   reg        word_size;
+  reg        ready_out;
+  reg        response_out;
   reg [2:0]  early_taken;           // address phases taken in reset, by age
 
   // ADDRESS PHASE
   // The transfer request is htrans[1], high for NONSEQ and SEQ.
   // Every transfer gets at least one wait state, so that hreadyout, hresp
-  // and hrdata all leave from flops.
+  // and hrdata all leave from flops, the first two gated by the port reset.
   wire transfer = ahb_hsel && ahb_transfer_request && ahb_hready;
 
   // The master is idle during its own reset, so an address phase seen while
@@ -80,23 +83,23 @@ module tsd_ahb_slave (
     if (!fab_reset_n) begin
       early_taken <= {early_taken[1:0], transfer};
       state <= early_wait ? DECODE : IDLE;
-      ahb_hreadyout <= !early_wait;
-      ahb_hresp <= 1'b0;
+      ready_out <= !early_wait;
+      response_out <= 1'b0;
     end else begin
       early_taken <= 3'b000;
       case (state)
         IDLE: begin
-          ahb_hresp <= 1'b0;
-          ahb_hreadyout <= !transfer;
+          response_out <= 1'b0;
+          ready_out <= !transfer;
           if (transfer)
             state <= DECODE;
         end
         DECODE: begin
           if (refused) begin
-            ahb_hresp <= 1'b1;
+            response_out <= 1'b1;
             state <= ERROR;
           end else if (!is_core) begin
-            ahb_hreadyout <= 1'b1;
+            ready_out <= 1'b1;
             state <= IDLE;
           end else if (crossing_idle) begin
             state <= CORE;
@@ -104,20 +107,27 @@ module tsd_ahb_slave (
         end
         CORE: begin
           if (crossing_done) begin
-            ahb_hreadyout <= 1'b1;
+            ready_out <= 1'b1;
             state <= IDLE;
           end else if (!core_ready) begin
-            ahb_hresp <= 1'b1;
+            response_out <= 1'b1;
             state <= ERROR;
           end
         end
         default: begin
-          ahb_hreadyout <= 1'b1;
+          ready_out <= 1'b1;
           state <= IDLE;
         end
       endcase
     end
   end
+
+  // RESET AT THE PORT
+  // The synchronized reset reaches the state three edges after fab_rst_n
+  // falls. AHB-Lite wants hreadyout high and an OKAY response throughout the
+  // reset, so the port level forces both at once.
+  assign ahb_hreadyout = ready_out || !fab_port_reset_n;
+  assign ahb_hresp = response_out && fab_port_reset_n;
 
   always @(posedge fab_clk) begin
     if (decode && !refused && !is_core && !write)

@@ -351,6 +351,7 @@ module tsd_top (
   tsd_ahb_slave u_ahb_slave (
     .fab_clk              (fab_clk),
     .fab_reset_n          (fab_reset_n),
+    .fab_port_reset_n     (fab_rst_n),
     .ahb_hsel             (ahb_hsel),
     .ahb_haddr            (ahb_haddr[11:0]),
     .ahb_transfer_request (ahb_htrans[1]),
