@@ -85,7 +85,6 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=latency",
    "+test=fill_full",
    "+test=inv_only",
    "+test=core_reset",
@@ -95,7 +94,8 @@
    "+test=ordering",
    "+test=page_size",
    "+test=parity",
-   "+test=random +seed=3"
+   "+test=random +seed=3",
+   "+test=slice_rate"
   ],
   "timescale": "1ns/1ps"
  },

@@ -168,7 +168,7 @@ from the request port to the first multicast word:
 
 The bound is 14, which leaves five edges spare. They are the only room for
 pipeline stations on the spine, and the floorplan below needs none. The
-``latency`` run prints the measured figure as ``inv_latency_cycles``.
+``slice_rate`` run prints the measured figure as ``inv_latency_cycles``.
 
 Throughput
 ----------

@@ -30,7 +30,7 @@ it; run records are in `runs/`, `runs/runs.csv` holds the table of runs and
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, uniform hashing | at least 1.98 requests per cycle | 2.000 | bench `+test=workload` (sign-off `bench`) |
-| invalidation latency, no contention | at most 14 cycles | 9 | bench `+test=latency` |
+| invalidation latency, no contention | at most 14 cycles | 9 | bench `+test=slice_rate` |
 | fills into a full directory | reported | 1.967 requests per cycle | bench `+test=fill_full` |
 | invalidations alone | reported | 1.986 requests per cycle | bench `+test=inv_only` |
 | core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns | slice +115.0 ps setup; top +147.8 ps; flat, both levels +108.7 ps | slice-10-eco; top-08-chains; `make top-flat-timing` |
