@@ -638,8 +638,10 @@ not listed, or to a core-domain register while the core domain is in reset,
 gets the two-cycle ERROR response. Core-domain registers take a wait state
 of about 12 ``fab_clk`` cycles for the crossing. A read of ``RING_CMD``
 returns zero and sends nothing on the ring. A write to a read-only register
-is ignored and ends OKAY. ``ahb_hrdata`` changes only at the edge that
-raises ``ahb_hreadyout`` to end a read, and holds its value otherwise.
+is ignored and ends OKAY. While ``fab_rst_n`` is high, ``ahb_hrdata``
+changes only at the edge that raises ``ahb_hreadyout`` to end a read, and
+holds its value otherwise. While ``fab_rst_n`` is low it is undefined, since
+a read abandoned at the fall may still load it (see Resets).
 
 .. list-table::
    :header-rows: 1
