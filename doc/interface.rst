@@ -383,6 +383,14 @@ receiver returns its depth, one credit per cycle: the slice once its
 start-up clear is done, the top at once. Acknowledgments into a slice are
 not credited.
 
+The top returns a staging credit in the cycle after the word or record
+leaves its staging buffer, and a slice can spend a credit in the cycle in
+which the pulse is in its pin register. A slice output link then closes its
+credit loop in four cycles. The word spends one cycle in the slice's output
+register and one in the top's input register, and its credit one in the
+top's credit register and one in the slice's pin register. Two staging
+entries therefore carry one word every two cycles, the slice rate.
+
 Link start-up
 ~~~~~~~~~~~~~
 

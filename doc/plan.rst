@@ -753,3 +753,58 @@ the routed slice fills 52.1% of it, and we keep the outline rather than
 shrinking it, because the top's bands, channels and spine are drawn on it.
 Each bounding box stands as a goal on ``die_area_um2`` in the level's locked
 limits, at most the value above.
+
+Slice rate (review finding V2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice fell below one request every two cycles whenever its requests sent
+words on an output link. Measured at one slice with every port ready and
+acknowledgments at the mesh stop model's shortest delay, each request type
+alone ran as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - requests per cycle at freeze
+     - after the change
+   * - fill that hits
+     - 0.333
+     - 0.500
+   * - fill into a free way
+     - 0.333
+     - 0.500
+   * - fill with a victim that has holders
+     - 0.333
+     - 0.500
+   * - eviction hint
+     - 0.500
+     - 0.500
+   * - invalidation that misses
+     - 0.333
+     - 0.500
+   * - invalidation that hits
+     - 0.333
+     - 0.500
+
+The cause was the credit loop of the slice's completion and multicast links,
+six cycles against two staging entries in the top. The top returned a
+credit two cycles after the entry was freed, and the slice could spend it
+only a cycle after its pin register held the pulse. Hints send nothing back,
+so only they kept the rate.
+
+We shortened the loop to four cycles rather than deepen the staging, because
+a third multicast word per slice costs about 1,100 flops and the top is
+within 3,000 cells of the size check's bar:
+
+* ``tsd_staging_buffer`` (top) returns a freed entry's credit from the
+  register that follows the take, ahead of any start-up credit still owed.
+* ``tsd_slice_completion`` and ``tsd_slice_multicast`` (slice) can spend
+  a credit while its pulse is in the pin register.
+
+Every path across the slice boundary stays registered at both ends, and the
+depths, ports and budgets are as before. Synthesis counts about 90 more
+cells in the top and 120 more in the slice. The bench's ``fill_full`` and
+``inv_only`` runs rose from 1.967 and 1.986 to 2.018 and 1.998 requests per
+cycle. The slice's netlist changes, so both levels are laid out again from
+this RTL.

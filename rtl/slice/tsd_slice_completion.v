@@ -21,7 +21,9 @@ module tsd_slice_completion (
   reg       credit_pin;
   reg [3:0] credits;
 
-  wire credit_held = credits != 4'd0;
+  // A credit can be spent while its pulse is still in the pin register,
+  // which keeps the loop through the top's two-entry staging at four cycles.
+  wire credit_held = credits != 4'd0 || credit_pin;
 
   // RECORD QUEUE
   // S0 starts a fill or invalidation only while the queue can take its

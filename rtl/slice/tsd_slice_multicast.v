@@ -97,7 +97,9 @@ module tsd_slice_multicast (
   reg       credit_pin;
   reg [3:0] credits;
 
-  wire credit_held = credits != 4'd0;
+  // A credit can be spent while its pulse is still in the pin register,
+  // which keeps the loop through the top's two-entry staging at four cycles.
+  wire credit_held = credits != 4'd0 || credit_pin;
   wire leave = s2_valid && (!send || credit_held);
   wire issue = s2_valid && send && credit_held;
 

@@ -7,7 +7,7 @@ module tsd_staging_buffer #(
   input  wire             start,
   input  wire             in_valid,
   input  wire [WIDTH-1:0] in_data,
-  output wire             credit,
+  output reg              credit,
   output wire             head_valid,
   output wire [WIDTH-1:0] head_data,
   input  wire             take
@@ -55,14 +55,21 @@ module tsd_staging_buffer #(
   assign head_data = hold_valid ? hold_data : input_data;
 
   // CREDIT RETURN
-  tsd_credit_return #(
-    .DEPTH (2)
-  ) u_credit_return (
-    .core_clk (core_clk),
-    .reset_n  (reset_n),
-    .start    (start),
-    .freed    (take),
-    .credit   (credit)
-  );
+  // A freed entry is returned in the next cycle, ahead of any start-up
+  // credit still owed. The slice can spend the credit while the pulse is in
+  // its pin register, so two entries carry a word every two cycles.
+  reg [1:0] owed;
+
+  wire owing = owed != 2'd0;
+
+  always @(posedge core_clk) begin
+    if (!reset_n) begin
+      owed <= 2'd0;
+      credit <= 1'b0;
+    end else begin
+      owed <= owed + (start ? 2'd2 : 2'd0) - {1'b0, owing && !take};
+      credit <= take || owing;
+    end
+  end
 
 endmodule
