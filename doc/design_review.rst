@@ -221,3 +221,68 @@ is kept in the README's results.
        specification*, Resets).
      - ``make model`` (messages_reset); bench case ``fill_lost_in_reset`` in
        ``+test=core_reset``
+
+Review of the first full pass
+-----------------------------
+
+A second review read what the first full pass landed: the README, the
+constraints, the flow and check scripts, the run records, the interface and
+the layout and congestion pictures. It ran no flow. Findings V1 to V6 are
+its cases, and each changed the design, the bench or the flow as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The fabric master, reset by the same ``fab_rst_n``, starts a NONSEQ
+       write to a register at the first ``fab_clk`` edge after the port
+       rises. The slave, still held by its reset synchronizer, answers
+       OKAY, the register keeps its reset value, and a read-back differs.
+     - high
+     - The slave takes an address phase while its synchronized reset is
+       still low and holds ``ahb_hreadyout`` low until it and the register
+       crossing are out of reset, then serves it. The port level of
+       ``fab_rst_n`` forces ``ahb_hreadyout`` high and ``ahb_hresp`` low
+       during reset (*Interface specification*, Resets).
+     - ``+test=fab_reset`` and ``+test=both_resets`` (cases
+       ``write_at_edge_1`` to ``write_at_edge_5``, and the port levels at
+       every edge of a reset); ``make fourstate`` (no unknown AHB output
+       from the first edge after reset, with its planted fault)
+   * - V2
+     - A burst of requests of one type to one slice, with every port ready
+       and acknowledgments at their shortest delay, runs at one request
+       every three cycles for every type but the eviction hint, below the
+       slice rate of one every two.
+     - medium
+     - The credit loop of the completion and multicast links was six
+       cycles for two staging entries. The top now returns a freed entry's
+       credit one cycle after the take, and the slice spends a credit still
+       in its pin register, a loop of four cycles (*Plan*, RTL freeze and
+       outline).
+     - ``+test=slice_rate`` (figures ``slice_rate_*``, at least 0.5 per
+       cycle for each of six request types)
+   * - V3
+     - The top's floorplan (mesh ports on the notch's inner edges, other
+       ports on the top edge, four bands of pairs in R0 and MY, channels,
+       partition pins on the spine edge, layers to M7) is held only by the
+       scripts as written.
+     - medium
+     - ``scripts/check_floorplan.py`` holds the placed top to each item,
+       in CI.
+     - ``make ci`` (steps ``floorplan_top`` and ``floorplan_top_bad_input``,
+       a request pin moved to the die's left edge)
+   * - V4
+     - Every top run since top-06-route left 1,436 router markers on the
+       718 mesh pins, which the sign-off routing check does not count, so a
+       new marker would hide among them.
+     - low
+     - The notch's obstruction touched the pins' ends. On the pins' layers
+       it now stands back by the end-of-line spacing (0.072 um), and the
+       final report fails on any shape of the top inside the notch.
+     - each top run's router report (0 markers) and final report
