@@ -326,7 +326,10 @@ Acknowledgment record
 
 The mesh stop merges acknowledgments that carry one tag, so a record can
 count many cores. Both records of one word may carry the same tag; both are
-applied.
+applied. Either record may be empty, and the two are applied independently,
+so a word whose record 0 is empty applies its record 1. A word with both
+records empty changes nothing. Every word costs one credit whatever its
+records hold, and its credit is returned.
 
 Completion record
 -----------------
@@ -346,6 +349,11 @@ Completion record
 
 A completion word is sent when at least one record is not empty. Record 0 is
 filled first.
+
+While ``cpl_valid`` is low, ``cpl_data`` holds the last word sent since
+``dir_ready`` rose, and the slice's ``cpl_data`` holds the last record sent
+since the slice left reset. Neither is reset, so each may change as a reset
+begins and is unknown until the first word after it.
 
 Links and credits
 -----------------
@@ -395,6 +403,8 @@ and ``mesh_ready`` from the mesh stop. The rules are:
   sees its peer's ready high.
 * The mesh stop discards every acknowledgment that it holds or receives while
   ``dir_ready`` is low.
+* The directory drops a request word that arrives while ``dir_ready`` is
+  low. The word is not served, sends no completion and returns no credit.
 
 ``dir_ready`` is low while the core domain is in reset (see Resets) and for
 512 cycles after, the quiet time. The mesh stop must deliver every
@@ -485,10 +495,10 @@ Invalidation by ASID, by VMID, and of unknown size
 
 The tracker takes these without a lookup. It sends a multicast word with all
 64 mask bits set (opcode 4, 5, or 3 with size 3), counts 64 acknowledgments
-and completes with status 1. The tracker has 8 entries, 24 to 31. A request
-that finds the tracker full waits at the head of its port. Directory entries
-are not changed, so sharers may be over-recorded afterwards, which only costs
-extra invalidations.
+and completes with status 1. The tracker has 8 entries, 24 to 31, and a
+request may take any free one. A request that finds the tracker full waits at
+the head of its port. Directory entries are not changed, so sharers may be
+over-recorded afterwards, which only costs extra invalidations.
 
 Slice rate
 ~~~~~~~~~~
@@ -503,14 +513,20 @@ Pending table and parking
 Each slice has ``PENDING_ENTRIES`` pending entries (24, accepted from 8 to 24). Every fill, hint and
 invalidation by address reserves one entry when it is accepted in S0. A
 request whose slice has no free entry waits in the slice's input queue.
+The choice among free entries is left to the slice. The entry is seen only
+in the tag of a multicast word, where it is below ``PENDING_ENTRIES`` and
+differs from that of every other word of the slice still waiting for
+acknowledgments.
 
 An entry is pending from the multicast that it counts until its count is
 complete. A request is parked when, at S0, its set matches a pending entry, a
 parked request, or a request in S1 or S2, and it is a fill or an invalidation
 by address. A parked request stays in its reserved entry. The parked requests
 of one set replay in arrival order, ahead of new requests, once nothing older
-for that set is pending or in flight. Hints are never parked: a hint that
-passes a parked fill of the same core can only leave that core over-recorded.
+for that set is pending or in flight. When parked requests of several sets can
+replay, the order between the sets is free. Hints are never parked: a hint
+that passes a parked fill of the same core can only leave that core
+over-recorded.
 
 Because of parking, a completion of an invalidation means that every core
 recorded for that translation before the invalidation was accepted has

@@ -25,6 +25,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched in the layout"
 
+# The slice's links at its own ports, which the top's bench cannot see
+[[extra_bench]]
+top = "tsd_slice_tb"
+files = ["tb/tsd_slice_tb.sv"]
+plusargs = ["+test=links"]
+timescale = "1ns/1ps"
+
 # Partition budgets, one set for all eight copies (Partition budgets)
 [[timing.port]]
 name = ["*"]

@@ -107,14 +107,19 @@ Open or not done:
   about one per three cycles, slower than its request rate (uniform traffic
   does not reach it); an AHB-Lite address phase given in the first three
   `fab_clk` edges after `fab_rst_n` rises is lost with an OKAY response, as
-  the interface states; two slice mutants cannot be seen at the ports (an
-  inverted clock on the input queue's clock gate, whose registers then load
-  the same value half a cycle early, and a bit of the completion word while
-  its valid is low), nor one of the top's control mutants (the input queue's
-  credit return during start-up); the ring's handling of a bad-parity word
-  cannot be reached from the top, since the configuration master only sends
-  good words; the scan reorder, targets and post-tree scripts of the two
-  levels share some 15 to 20 lines each.
+  the interface states. A bit of the slice's completion word while its valid
+  is low, and the input queue's credit return during start-up, are caught only
+  by the slice's own bench (`tb/tsd_slice_tb.sv`, which the sign-off counts
+  outside a release). The top samples that word only while it is valid, and no
+  request reaches a slice until at least 250 cycles after its start-up credits,
+  so the top's control mutant of that credit return survives. An inverted
+  clock on the input queue's clock gate survives at both levels, because the
+  entry then loads the same word half a cycle early while it is free. Its
+  flops would shift on the wrong edge in a scan chain, but the RTL has no
+  chains. The ring's handling of a bad-parity word cannot be reached from the
+  top, since the configuration master only sends good words; the scan reorder,
+  targets and post-tree scripts of the two levels share some 15 to 20 lines
+  each.
 
 ## Building and testing
 
@@ -164,7 +169,7 @@ which `tools/README.rst` names with their versions and the steps they run.
 |---|---|
 | `doc/` | the specification: `plan.rst` (plan, floorplan, clocking, sizes), `interface.rst` (ports, words, registers, rules), `budgets.rst`, `clocking.rst`, `power.rst`, `integration.rst`, `design_review.rst`, `models.rst` |
 | `rtl/` | the RTL: `slice/`, `top/`, `lib/` (wrappers), `model/` (the SRAM's simulation model) |
-| `tb/` | the self-checking testbench, the reference model, the four-state and scan shift benches |
+| `tb/` | the self-checking testbench, the reference model, the slice's own bench, the four-state and scan shift benches |
 | `model/` | the Murphi protocol models |
 | `constraints/` | SDC of both levels, by mode |
 | `flow/` | the flow settings and scripts of each level |
