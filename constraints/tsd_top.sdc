@@ -132,9 +132,10 @@ set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}
 # The synchronizer's first stage samples an asynchronous level, so there is no hold relation to check.
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 # The fabric reset also forces ahb_hreadyout high and ahb_hresp low through one gate each, as AHB-Lite
-# asks during reset. The master samples them only once its own reset has taken effect, so one fabric
-# clock period bounds that path in place of the synchronizer's bound.
-set_max_delay 2500 -ignore_clock_latency -from [get_ports fab_rst_n] -to [get_ports {ahb_hreadyout ahb_hresp}]
+# asks during reset. The master samples them only once its own reset has taken effect, so that path gets
+# half a fabric clock period of its own on top of the output budget, in place of the synchronizer's bound.
+set_max_delay [expr {$budget(ahb) + 1250}] -ignore_clock_latency -from [get_ports fab_rst_n] \
+  -to [get_ports {ahb_hreadyout ahb_hresp}]
 
 # CLOCK CROSSINGS
 # The AHB request and acknowledge, the reset state of each domain and the held address, data and read data

@@ -286,3 +286,29 @@ its cases, and each changed the design, the bench or the flow as listed.
        it now stands back by the end-of-line spacing (0.072 um), and the
        final report fails on any shape of the top inside the notch.
      - each top run's router report (0 markers) and final report
+   * - V5
+     - The interface left five cases open: a request word sent while
+       ``dir_ready`` is low, the replay order between sets, the pending
+       entry chosen, ``cpl_data`` while ``cpl_valid`` is low, and an
+       acknowledgment word whose record 0 is empty. Three mutants survived
+       because no rule made their change visible.
+     - medium
+     - Each case is settled once in the *Interface specification* and in
+       the reference model. The request ports drop a word that arrives while
+       ``dir_ready`` is low (an RTL change). The slice's own bench checks its
+       link ports, where the completion word's bit and the input queue's
+       start-up credits are visible.
+     - cases ``request_before_ready`` (``+test=core_reset``),
+       ``replay_between_sets`` and ``entry_choice`` (``+test=ordering``),
+       ``completion_data_held`` and ``ack_record0_empty``
+       (``+test=slice_rate``, which runs the latency cases first), the mesh
+       stop model's check of held completion data in every run, and
+       ``tb/tsd_slice_tb.sv`` (``+test=links``)
+   * - V6
+     - ``make signoff`` had never run as one command. Its steps had been run
+       one by one.
+     - medium
+     - ``make signoff`` runs the slice's checks beside the top's layout and
+       the top's own checks beside its sign-off run, and was run once from a
+       clean clone of one commit.
+     - the run recorded in ``runs/signoff.csv`` and named in the README

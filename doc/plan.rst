@@ -779,6 +779,12 @@ RTL changes after freeze:
      - The credit loop of the completion and multicast links is four cycles
        for two staging entries (see Slice rate below).
      - Review finding V2: a slice fell below one request every two cycles.
+   * - ``tsd_top`` (request ports)
+     - A request word that arrives while ``dir_ready`` is low is dropped and
+       returns no credit.
+     - Review finding V5: such a word was served and its credit returned,
+       which left the sender with nine credits for eight words once it took
+       its start-up credits.
 
 Slice rate (review finding V2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

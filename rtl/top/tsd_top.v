@@ -109,6 +109,7 @@ module tsd_top (
   );
 
   // REQUEST PORTS
+  // A word that arrives while dir_ready is low is dropped, credit and all.
   wire        head_valid0;
   wire [92:0] head_data0;
   wire [9:0]  head_destination0;
@@ -119,7 +120,7 @@ module tsd_top (
   tsd_request_buffer u_request_buffer0 (
     .core_clk         (core_clk),
     .reset_n          (core_reset_n),
-    .in_valid         (req0_valid),
+    .in_valid         (req0_valid && dir_ready),
     .in_data          (req0_data[92:0]),
     .take             (take0),
     .head_valid       (head_valid0),
@@ -130,7 +131,7 @@ module tsd_top (
   tsd_request_buffer u_request_buffer1 (
     .core_clk         (core_clk),
     .reset_n          (core_reset_n),
-    .in_valid         (req1_valid),
+    .in_valid         (req1_valid && dir_ready),
     .in_data          (req1_data[92:0]),
     .take             (take1),
     .head_valid       (head_valid1),
