@@ -53,7 +53,6 @@ slice_checks() {
 
 top_checks() {
   step top_flat_timing make top-flat-timing TOP_THREADS="$check_threads"
-  step top_targets make top-targets TOP_THREADS="$check_threads"
   step top_scan_shift make scan-shift-top
   step fourstate make fourstate
 }
@@ -64,7 +63,8 @@ build slice_views make slice-views SLICE_THREADS="$threads"
 
 # TOP
 # The slice's checks run beside the top's layout. The top's sign-off run
-# reads the slice's report (check levels), so it waits for them.
+# reads the slice's report (check levels), so it waits for them, and the
+# targets script reads both reports for the drop of both levels.
 group slice slice_checks
 slice_group=$!
 build top_layout make top-final TOP_THREADS="$threads"
@@ -73,6 +73,7 @@ top_group=$!
 collect "$slice_group" slice
 step top_signoff make top-signoff TOP_THREADS="$threads" TOP_SIGNOFF_ARGS="$record"
 collect "$top_group" top
+step top_targets make top-targets TOP_THREADS="$check_threads"
 
 # HAND-OFF
 step views make views TOP_THREADS="$threads" SLICE_THREADS="$threads"

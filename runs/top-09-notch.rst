@@ -1,0 +1,58 @@
+top-09-notch: the notch obstruction off the mesh pins
+=====================================================
+
+Every top run since top-06-route left 1,436 markers in the router's report,
+two on each of the 718 mesh pins at the notch::
+
+  violation type: Short
+    srcs: net:ack_credit obstruction:
+    bbox = (321.4070, 1.4080) - (321.4090, 1.4400) on Layer M6
+  violation type: Lef58SpacingEndOfLine
+    srcs: net:ack_credit obstruction:
+    bbox = (321.4080, 1.3680) - (321.4080, 1.4800) on Layer M6
+
+The floorplan puts an obstruction over the notch, (321.408, 0) to
+(513.216, 30.24) um, on every layer from M1 to M9 and their vias. The mesh
+pins end on the same edge, so each one touches it: a short of one database
+unit and an end-of-line fault, 148 of each on M4 and M6 (the left inner
+edge) and 211 on M5 and M7 (the top inner edge). The sign-off routing check
+reads the layout, where the obstruction is not drawn, and counted none.
+
+After the pins are placed, the obstruction on the pins' four layers now
+stands back from the pins' edge by the largest spacing that the layer asks
+of a wide shape or a line end in the technology LEF (0.072 um on each). The
+vias and the other metals stay blocked to the die edge, so a wire could
+enter the gap only as a stub on one layer. The final report checks that no
+cell, pin, wire, via or supply shape of the top lies inside the notch; it
+failed on three damaged copies of the routed database (a signal wire, a VSS
+stripe and a cell moved into the notch) and on a rectangular die.
+
+The trial took the RTL and synthesis of top-08-chains, eight threads, from
+the floorplan on. A pair of runs at four threads showed the flow repeating
+exactly with either obstruction, so the moves below come from the gap, which
+changes global placement's view of the routing room at the notch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-08-chains
+     - top-09-notch
+   * - router markers
+     - 1,436
+     - 0
+   * - wire length
+     - 779,781 um
+     - 781,581 um
+   * - standard cells, area
+     - 59,368, 7,951.5 um2
+     - 59,611, 7,974.1 um2
+   * - setup, core clock, slow and fast
+     - +125.5, +308.0 ps
+     - +149.1, +318.8 ps
+   * - hold, core clock, slow and fast
+     - +5.0, +3.8 ps
+     - +11.6, +9.8 ps
+
+The slacks are the flow's own final report on each database, not sign-off's.
+No sign-off run was made on this trial; the next layouts carry the change.
