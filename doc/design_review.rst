@@ -282,10 +282,16 @@ its cases, and each changed the design, the bench or the flow as listed.
        718 mesh pins, which the sign-off routing check does not count, so a
        new marker would hide among them.
      - low
-     - The notch's obstruction touched the pins' ends. On the pins' layers
-       it now stands back by the end-of-line spacing (0.072 um), and the
-       final report fails on any shape of the top inside the notch.
-     - each top run's router report (0 markers) and final report
+     - Open. The floorplan's obstruction over the notch ends on the die
+       edge, where the pins end, so each pin touches it (a short of one
+       database unit and an end-of-line fault). Pulled back by the
+       end-of-line spacing (0.072 um) on the pins' layers, it left the
+       router no marker, but let wires end within the spacing of the die
+       edge, and the sign-off routing check, which holds the notch to the
+       edge, found three (top-09-notch). The obstruction is back at the
+       edge. The final report now fails on any shape of the top inside the
+       notch.
+     - run record top-09-notch; each top run's final report
    * - V5
      - The interface left five cases open: a request word sent while
        ``dir_ready`` is low, the replay order between sets, the pending

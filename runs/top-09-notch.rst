@@ -55,4 +55,19 @@ changes global placement's view of the routing room at the notch.
      - +11.6, +9.8 ps
 
 The slacks are the flow's own final report on each database, not sign-off's.
-No sign-off run was made on this trial; the next layouts carry the change.
+
+The change then went into a layout of the RTL after the review's changes,
+and a sign-off run of it without DRC failed the routing check, the first
+time that check failed at the top::
+
+  FAIL  routing      5 of 7 items passed, 2699 s
+        fail rules/Lef58EolKeepOut/M4: 1 ... mc1_data[38] and obstruction: ... at 321.387 30.240 um
+        fail rules/Metal_Spacing/M4: 2 ... ack_data[1] and obstruction: ... at 321.377 8.508 um, mc1_data[38] ...
+
+The check rebuilds the layout from the DEF, whose L outline gives it the
+notch obstruction at the die edge again. With the obstruction 72 nm back,
+the router had run ``ack_data[1]`` down an M5 jog at x = 321.324 um, 84 nm
+from the edge, and ended its M4 segment at y = 8.508 um about 48 nm from it.
+The pins' own touches are not counted by the check, but these wire ends
+are. The obstruction is back at the die edge, with the 1,436 markers, and
+the notch check in the final report stays. Finding V4 remains open.
