@@ -218,19 +218,25 @@ def check_slice(arguments, findings):
     findings.check("routing_layers", settings.get("MAX_ROUTING_LAYER") == "M6", f"MAX_ROUTING_LAYER = {settings.get('MAX_ROUTING_LAYER')} (M6)")
 
     # SCAN
-    plain = [cell["name"] for cell in cells if re.match(r"DFF", cell["master"])]
-    findings.check("scan_flops", not plain, f"{len(plain)} flops without scan {plain[:3]}")
-    chains = Counter()
-    stitched = set()
-    for line in Path(arguments.chains).read_text().splitlines():
-        fields = line.split()
-        if len(fields) >= 3:
-            chains[fields[0]] += 1
-            stitched.add(fields[2])
+    chains, stitched = read_chains(cells, arguments.chains, findings)
     scan_flops = {cell["name"] for cell in cells if cell["master"].startswith("SDFH")}
     findings.check("scan_chains", len(chains) == 8, f"{len(chains)} chains (plan: 8)")
     findings.check("scan_chain_length", bool(chains) and max(chains.values()) <= 1000, f"longest chain {max(chains.values(), default=0)} flops (at most about 1,000)")
     findings.check("scan_all_flops", len(stitched) == len(scan_flops), f"{len(stitched)} of {len(scan_flops)} scan flops on a chain")
+
+
+def read_chains(cells, path, findings):
+    """Flops per chain and the stitched flops, from the stitch's chain order; plain flops fail."""
+    plain = [cell["name"] for cell in cells if re.match(r"DFF", cell["master"])]
+    findings.check("scan_flops", not plain, f"{len(plain)} flops without scan {plain[:3]}")
+    chains = Counter()
+    stitched = set()
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if len(fields) >= 3:
+            chains[int(fields[0])] += 1
+            stitched.add(fields[2])
+    return chains, stitched
 
 
 def polygon_area(points):
@@ -466,15 +472,7 @@ def check_top(arguments, findings):
                    f"M8 and M9 drawn by {sorted(upper)}, power nets {sorted(power)} on both")
 
     # SCAN
-    plain = [cell["name"] for cell in cells if re.match(r"DFF", cell["master"])]
-    findings.check("scan_flops", not plain, f"{len(plain)} flops without scan {plain[:3]}")
-    chains = Counter()
-    stitched = set()
-    for line in Path(arguments.chains).read_text().splitlines():
-        fields = line.split()
-        if len(fields) >= 3:
-            chains[int(fields[0])] += 1
-            stitched.add(fields[2])
+    chains, stitched = read_chains(cells, arguments.chains, findings)
     slice_chains = Counter(line.split()[0] for line in Path(arguments.slice_chains).read_text().splitlines() if line.split())
     expected = 8 * len(slice_chains) + len(settings.get("TOP_SCAN_CORE_CHAINS", "").split()) \
         + len(settings.get("TOP_SCAN_FABRIC_CHAINS", "").split())
