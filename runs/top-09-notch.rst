@@ -71,3 +71,46 @@ from the edge, and ended its M4 segment at y = 8.508 um about 48 nm from it.
 The pins' own touches are not counted by the check, but these wire ends
 are. The obstruction is back at the die edge, with the 1,436 markers, and
 the notch check in the final report stays. Finding V4 remains open.
+
+Second attempt: windows
+-----------------------
+
+The obstruction now stays on the die edge except for a window in front of
+each pin, on the pin's own layer, as wide as the pin plus 0.072 um on each
+side and 0.072 um deep (148 windows on M4 and M6, 211 on M5 and M7). Windows
+alone were not enough: between two pins of one layer, 0.192 um apart, the
+obstruction left between the windows is 16 to 24 nm wide, the router keeps
+only the minimum spacing to so narrow a shape, and a track beside a pin runs
+straight into a window. A scan of that trial's DEF found six shapes of other
+nets 71 nm from the edge, inside the 72 nm that sign-off asks. Every other
+track among the pins is therefore also closed for 0.072 um inside the die,
+by a strip 1 nm narrower than a wire on each side (443 tracks on M4, 296 on
+M6, 632 on M5, 422 on M7).
+
+In that trial all 649 shapes within 72 nm of the notch lie inside their own
+pin, the router reported no marker, and the sign-off routing check passed::
+
+  PASS  routing      6 of 6 items passed, 1653 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's final report)
+     - pulled back, first attempt
+     - windows and closed tracks
+   * - router markers
+     - 0
+     - 0
+   * - sign-off routing check
+     - 3 violations
+     - pass
+   * - setup, hold (core clock)
+     - +88.3 ps, +7.3 ps
+     - +134.3 ps, +8.7 ps
+   * - wire length
+     - 778,651 um
+     - 779,632 um
+
+Both trials took the netlist of the first layout after the review's RTL
+changes. The change goes into the whole run of ``make signoff`` from a clean
+clone (README); until that run passes, finding V4 stays open.
