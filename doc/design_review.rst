@@ -282,16 +282,16 @@ its cases, and each changed the design, the bench or the flow as listed.
        718 mesh pins, which the sign-off routing check does not count, so a
        new marker would hide among them.
      - low
-     - Open. The floorplan's obstruction over the notch ends on the die
-       edge, where the pins end, so each pin touches it (a short of one
-       database unit and an end-of-line fault). Pulled back by the
-       end-of-line spacing (0.072 um) on the pins' layers, it left the
-       router no marker, but let wires end within the spacing of the die
-       edge, and the sign-off routing check, which holds the notch to the
-       edge, found three (top-09-notch). The obstruction is back at the
-       edge. The final report now fails on any shape of the top inside the
-       notch.
-     - run record top-09-notch; each top run's final report
+     - The floorplan's obstruction over the notch ended on the die edge,
+       where the pins end, so each pin touched it. Pulled back along the
+       whole edge, it let wires end within the spacing of the die edge,
+       which the sign-off routing check, holding the notch to the edge,
+       flagged. It now keeps a window in front of each pin, 0.072 um deep
+       and as wide as the pin and its spacing, and the other tracks among
+       the pins are closed for 0.072 um inside the die. The final report
+       fails on any shape of the top inside the notch.
+     - run records top-09-notch and top-10-review (0 markers, sign-off
+       ``routing`` passes); each top run's final report
    * - V5
      - The interface left five cases open: a request word sent while
        ``dir_ready`` is low, the replay order between sets, the pending
@@ -315,6 +315,7 @@ its cases, and each changed the design, the bench or the flow as listed.
        one by one.
      - medium
      - ``make signoff`` runs the slice's checks beside the top's layout and
-       the top's own checks beside its sign-off run, and was run once from a
-       clean clone of one commit.
-     - the run recorded in ``runs/signoff.csv`` and named in the README
+       the top's own checks beside its sign-off run. One run from a clean
+       clone of commit dce0c31 passed every step, with SIGNOFF PASS at both
+       levels.
+     - run record top-10-review, ``runs/signoff.csv``

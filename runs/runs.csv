@@ -17,3 +17,7 @@ top-06-route,tsd_top,6_final,0.133,0.000,0.009,0,0,7717,"centre-line M7 pairs an
 top-07-route,tsd_top,6_final,0.114,0.000,0.006,0,38,7728,"scan ports back on the top edge; first whole sign-off: all pass but drc (38 M4.S.2 in the slices) and levels"
 slice-10-eco,tsd_slice,6_final,0.115,0.000,0.009,0,,9201,"110 V4 supply vias at the tag SRAMs' pin edges removed in the final stage"
 top-08-chains,tsd_top,6_final,0.148,0.000,0.005,0,0,7703,"segments of 69 or 70 top flops after each slice chain, 722 flops a chain at most; whole sign-off run: SIGNOFF PASS"
+top-09-notch,tsd_top,6_final,0.149,0.000,0.010,0,0,7974,"trial: notch obstruction pulled back 0.072 um, router markers 1,436 to 0; on the next layout sign-off routing failed (3 wire ends near the edge)"
+slice-11-review,tsd_slice,6_final,0.137,0.000,0.008,0,0,9189,"credit spent from the pin register (V2); make signoff from a clean clone of dce0c31: SIGNOFF PASS"
+top-10-edge,tsd_top,6_final,0.124,0.000,0.013,0,0,7655,"review's RTL changes, notch obstruction at the die edge; make signoff from a clean clone of dfb6228: 12 steps passed, SIGNOFF PASS, 1,436 router markers"
+top-10-review,tsd_top,6_final,0.129,0.000,0.007,0,0,7660,"notch windows and closed tracks (V4): 0 router markers; make signoff from a clean clone of dce0c31: 12 steps passed, SIGNOFF PASS at both levels"

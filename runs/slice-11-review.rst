@@ -5,9 +5,9 @@ The review of the first full pass changed the slice in one place: the
 completion and multicast units may spend a credit while its pulse is still in
 the pin register, which shortens the links' credit loop from six cycles to
 four (finding V2). Every other change of that review is in the top, the bench
-or the flow. The slice was built by ``make signoff`` from a clean clone of
-commit dfb6228, eight threads, with no change to its flow, and its whole
-sign-off run passed::
+or the flow. The slice was built by ``make signoff`` from clean clones of
+commits dfb6228 and dce0c31, eight threads, with no change to its flow. Both
+builds gave the same figures, and both whole sign-off runs passed::
 
   PASS  slack        36 of 36 items passed, 340 s
   PASS  drc          3 of 3 items passed, 1386 s
@@ -52,7 +52,9 @@ word's bit while its valid is low, which survived before. Two mutants
 survived this draw: the inverted clock of the input queue's clock gate,
 which no run at either level can show (README), and a pseudo-LRU bit of one
 set read as 1 (``tsd_slice_plru.v`` line 53, group 8, row 26), which is new
-in this draw and is listed until a bench case exposes it. The scan shift of
+in this draw. The bench case ``victim_every_set``, added after these runs,
+fails on that mutant and on five other stuck bits applied by hand; no
+sign-off mutation run has included it yet. The scan shift of
 all 8 chains (653 flops at most) and the targets script passed on this
 layout. The DRC ran on a fifth of the die's windows; the others are
 unchecked.

@@ -112,5 +112,6 @@ pin, the router reported no marker, and the sign-off routing check passed::
      - 779,632 um
 
 Both trials took the netlist of the first layout after the review's RTL
-changes. The change goes into the whole run of ``make signoff`` from a clean
-clone (README); until that run passes, finding V4 stays open.
+changes. The change then went into the whole run of ``make signoff`` from a
+clean clone of dce0c31 (top-10-review), where the router again reported no
+marker and the sign-off routing check passed, which closes finding V4.

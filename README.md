@@ -11,115 +11,117 @@ macros (`fakeram_256x64`) in all.
 
 *The routed top (`make top-routed-image`, scaled down). The routed slice is in `doc/images/tsd_slice_routed.png`.*
 
-**Status: signed off.** The whole sign-off runs of both levels end in
-SIGNOFF PASS: `tsd_slice` (run slice-10-eco) and `tsd_top` with the eight
-slices merged into its GDS (run top-08-chains), which also holds the slice's
-run to the same GDS and RTL. `signoff/pending` is empty. What was not run or
-stays weak is listed below.
+**Status: signed off.** One `make signoff` from a clean clone of commit dce0c31 ended in
+SIGNOFF PASS at both levels: `tsd_slice`, and `tsd_top` with the eight
+slices merged into its GDS, which also holds the slice's run to the same GDS
+and RTL. Every project script in it passed (12 steps, none failed), and
+`signoff/pending` is empty. What was not run or stays weak is listed below.
 
 ## Targets and results
 
-The figures come from the whole sign-off runs of commit f0d191f (`tsd_top`)
-and eb52c15 (`tsd_slice`), made from copies of those commits, and from the
-project's own scripts on the same layouts. Later commits change the
-documents and the form of the top's scan scripts, which rebuild the same
-layout, and leave the RTL, the bench and the constraints as they were. Each row names the run that made
-it; run records are in `runs/`, `runs/runs.csv` holds the table of runs and
-`runs/signoff.csv` the figures of the last whole sign-off runs.
+The figures come from one `make signoff RECORD=--record` from a clean clone
+of commit dce0c31, on eight threads: both levels built from the checkout to
+GDS, the sign-off command on each, the project's own scripts and the views
+(run records slice-11-review and top-10-review). `runs/signoff.csv` holds
+that run's figures. Later commits add the bench case `victim_every_set` and
+documents, and change no RTL, constraint or flow file. Run records are in
+`runs/`, and `runs/runs.csv` holds the table of runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, uniform hashing | at least 1.98 requests per cycle | 2.000 | bench `+test=workload` (sign-off `bench`) |
-| invalidation latency, no contention | at most 14 cycles | 9 | bench `+test=slice_rate` |
-| fills into a full directory | reported | 1.967 requests per cycle | bench `+test=fill_full` |
-| invalidations alone | reported | 1.986 requests per cycle | bench `+test=inv_only` |
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns | slice +115.0 ps setup; top +147.8 ps; flat, both levels +108.7 ps | slice-10-eco; top-08-chains; `make top-flat-timing` |
-| hold, all corners | 0 ps | slice +9.0 ps; top +4.9 ps (FF); flat +6.1 ps (FF) | the same |
-| clock skew through the hierarchy | at most 100 ps | 62.8 ps at SS, 35.2 ps at FF | top-08-chains, `make top-targets` |
-| clock insertion through the hierarchy | at most 600 ps | 486.9 ps at SS | top-08-chains, `make top-targets` |
-| slice register skew, insertion | (share of the above) | 47.6 ps, 245.4 ps late (187.7 ps mean) | `make slice-targets` |
-| SLVT share of cells | at most 35% | slice 1.0%, top 1.6% | `make slice-targets`, `make top-targets` |
-| scan chains | at most about 1,000 flops a chain | 722 at most (73 chains: 64 through the slices with a top segment each, 8 of the top, 94 flops on the fabric clock) | top-08-chains, `make scan-shift-top` |
-| static IR drop, per rail | at most 2% over both levels | slice 0.19%, top 1.32% (VDD), 1.51% together | slice-10-eco, top-08-chains (`ir`), `doc/power.rst` |
-| partition outline, utilization | about 1:2, 54% | 190.08 x 95.04 um, 52.1% | slice-10-eco |
-| channels between partitions | at most 12 um | 5.184 um | top-02-place |
+| slice rate, each request type alone | one request every two cycles | 0.500 for each of six types | bench `+test=slice_rate` |
+| invalidation latency, no contention | at most 14 cycles | 9 | bench `+test=slice_rate` (the latency cases) |
+| fills into a full directory | reported | 2.018 requests per cycle | bench `+test=fill_full` |
+| invalidations alone | reported | 1.998 requests per cycle | bench `+test=inv_only` |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns | slice +136.9 ps setup; top +128.6 ps; flat, both levels +113.6 ps | sign-off `slack`; `make top-flat-timing` |
+| hold, all corners | 0 ps | slice +8.3 ps; top +7.2 ps (FF); flat +8.1 ps (FF) | the same |
+| clock skew through the hierarchy | at most 100 ps | 53.0 ps at SS, 42.2 ps at FF | `make top-targets` |
+| clock insertion through the hierarchy | at most 600 ps | 475.7 ps at SS | `make top-targets` |
+| slice register skew, insertion | (share of the above) | 39.8 ps, 232.2 ps late (185.2 ps mean) | `make slice-targets` |
+| SLVT share of cells | at most 35% | slice 0.5%, top 0.9% | `make slice-targets`, `make top-targets` |
+| scan chains | at most about 1,000 flops a chain | 721 at most (73 chains: 64 through the slices with a top segment each, 8 of the top, one on the fabric clock) | `make scan-shift-top`, `make ci-floorplan-top` |
+| static IR drop, per rail | at most 2% over both levels | slice 0.2%, top 1.317% (VDD), 1.5% together | sign-off `ir`, `make top-targets`, `doc/power.rst` |
+| partition outline, utilization | about 1:2, 54% | 190.08 x 95.04 um, 52.0% | `make slice-targets` |
+| channels between partitions | at most 12 um | 5.184 um | `make ci-floorplan-top` |
 | routing layers | slice M1 to M6, top to M7, M8 and M9 power | as limited | sign-off `routing`, `make slice-targets`, `make top-targets` |
-| slice cells (planned 24,000, locked ceiling 48,000) | size check: 1.5 x 48,000 | 17,532 at `PENDING_ENTRIES` = 24 | sign-off `size` |
-| top cells (planned 15,000, locked ceiling 30,000) | size check: 1.5 x 30,000 | 42,012 synthesized (41,825 logic) | sign-off `size` |
-| whole design as placed (plan 207,000) | | 182,001 cells and 64 SRAMs | sign-off figure `all_levels_cells` |
+| router markers at the notch | none | 0 | the top's router report (top-09-notch) |
+| slice cells (planned 24,000, locked ceiling 48,000) | size check: 1.5 x 48,000 | 17,654 at `PENDING_ENTRIES` = 24 | sign-off `size` |
+| top cells (planned 15,000, locked ceiling 30,000) | size check: 1.5 x 30,000 | 41,220 synthesized | sign-off `size` |
+| whole design as placed (plan 207,000) | | 182,197 cells and 64 SRAMs | sign-off figure `all_levels_cells` |
 | die outline (L, bounding box) | goal at freeze: 232,240.6 um2 | 513.216 x 452.52 um, 232,240.5 um2 (226,440 inside the L) | sign-off `goals` |
-| coverage of the RTL | 90% of lines and branches | top's bench: 99.4% lines, 99.0% branches; slice alone 100%, 98.8% | sign-off `coverage` |
-| mutation check | 85% of 30, 70% of 20 in control | slice 28 of 30, 20 of 20; top 30 of 30, 19 of 20 | sign-off `mutants` |
+| slice outline | goal at freeze: 18,065.3 um2 | 18,065.2 um2 | sign-off `goals` |
+| coverage of the RTL | 90% of lines and branches | top's bench: 99.5% lines, 99.0% branches; slice alone 100%, 98.8% | sign-off `coverage` |
+| mutation check | 85% of 30, 70% of 20 in control | slice 27 of 30, 20 of 20; top 30 of 30, 19 of 20 | sign-off `mutants` |
 
 Figures that rest on the SRAM's typical-only timing view are estimates: every
 path through `fakeram_256x64` carries a 10% derate on that view.
 
 ## RTL freeze
 
-The RTL is frozen at commit 85a7104. A later change needs a reason from a
-report, a review finding or a failing test. The outlines at freeze stand as
-goals on `die_area_um2` in both levels' locked limits (plan, section RTL
-freeze and outline).
+The RTL was frozen at commit 85a7104. A later change needs a reason from a
+report, a review finding or a failing test, and is listed in the plan
+(section RTL freeze and outline). Three changes followed the review of the
+first full pass: the AHB-Lite slave after `fab_rst_n` rises (finding V1), the
+credit loop of the completion and multicast links (V2), and the request
+ports while `dir_ready` is low (V5). The outlines at freeze stand as goals on
+`die_area_um2` in both levels' locked limits.
 
 ## What is closed and what is open
 
 Closed:
 
 - the specification (`doc/interface.rst`, `doc/plan.rst`), the review table
-  with R1 to R11, S1 to S6 and the two findings of the models, and the
-  integration notes;
+  with R1 to R11, S1 to S6, the two findings of the models and V1 to V6 of
+  the review of the first full pass, and the integration notes;
 - the two Murphi models (`make model`, 6 configurations, each under five
   minutes) and their 15 rule switches, each of which gives a counterexample;
   every counterexample is a named directed case of the bench and passes;
-- the full RTL at `PENDING_ENTRIES` = 24, frozen;
-- the bench: 12 runs, 17.5 s of simulation, passing under the sign-off
-  command, with coverage and mutation checks above their bars at both levels;
-- the slice: routed to GDS, SIGNOFF PASS in its whole run (slice-10-eco);
-- the top: SIGNOFF PASS in its whole run (top-08-chains), clock trunk, scan
-  chains of at most 722 flops, routed to GDS with the slice GDS merged, every
-  scan, AHB-Lite, clock and reset port on the top edge; flat timing of the
-  nearest and farthest pair in both modes at both corners met, with every
-  slice port within its partition budget (`make top-flat-timing`); skew,
-  insertion, SLVT share, layers and the drop of both levels met
-  (`make top-targets`);
+- the full RTL at `PENDING_ENTRIES` = 24;
+- the bench: 12 runs under the sign-off command, with the five cases that the
+  interface left open settled and checked, the AHB-Lite transfers at each of
+  the first five edges after reset, the rate of each request type at one
+  slice, and the slice's own bench for its link ports;
+- `make signoff` from a clean clone of dce0c31: 12 steps passed and none failed, with SIGNOFF PASS at both levels (run record top-10-review);
+- flat timing of the nearest and farthest pair in both orientations, both
+  modes and both corners, with every slice port within its partition budget
+  (`make top-flat-timing`, run record top-10-review); skew, insertion, SLVT
+  share, layers and the drop of both levels (`make top-targets`);
 - the project's own checks, each seen to fail on a damaged input: the
-  four-state start (`make fourstate`, also a planted fault of the sign-off
+  four-state start (`make fourstate`, two planted faults of the sign-off
   run), the shift simulations of the slice's 8 chains and the top's 73
   (`make scan-shift-slice`, `make scan-shift-top`), the equivalence proof of
-  the placed slice, the floorplan check, flat timing and the targets script;
-- `make signoff` and `make views` (hand-off GDS, LEF, Liberty per corner,
-  netlist, SPEF and SDC of both levels in `build/handoff`).
+  the placed slice, the floorplan check of both levels, the notch check in
+  the top's final report, flat timing and the targets scripts;
+- `make views` (hand-off GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+  of both levels in `build/handoff`).
 
 Open or not done:
 
-- `make signoff` has not been run as one command. Its steps were run one by
-  one, and a clean copy of commit eb52c15 rebuilt both levels
-  (`make slice-final slice-views top-final`, about 15 minutes on four
-  threads) to the same netlists and DEF as the runs, with GDS that differ
-  only in their structures' time stamps. The later scan changes of the top
-  were rebuilt twice, in two work folders, to the same netlist and DEF.
+- Release 1.0 has not been made: no whole run with `--release`, and no
+  second draw of each level's sampled checks (`--seed 2`) on these layouts.
 - The sign-off DRC draws a fifth of the windows of each die (479 of 2,392 at
-  the top). A second draw of the slice's windows (`--seed 2`) also passed;
-  the windows that no run drew are unchecked.
+  the top, 40 of 200 in the slice); the windows that no run drew are
+  unchecked.
 - The hand-off SDC sources the sign-off command's helper for its port
   budgets, so an integrator needs that file or the budgets written out.
-- Known weaknesses: a burst of invalidation misses to one slice completes at
-  about one per three cycles, slower than its request rate (uniform traffic
-  does not reach it); an AHB-Lite address phase given in the first three
-  `fab_clk` edges after `fab_rst_n` rises is lost with an OKAY response, as
-  the interface states. A bit of the slice's completion word while its valid
-  is low, and the input queue's credit return during start-up, are caught only
-  by the slice's own bench (`tb/tsd_slice_tb.sv`, which the sign-off counts
-  outside a release). The top samples that word only while it is valid, and no
-  request reaches a slice until at least 250 cycles after its start-up credits,
-  so the top's control mutant of that credit return survives. An inverted
-  clock on the input queue's clock gate survives at both levels, because the
-  entry then loads the same word half a cycle early while it is free. Its
-  flops would shift on the wrong edge in a scan chain, but the RTL has no
-  chains. The ring's handling of a bad-parity word cannot be reached from the
-  top, since the configuration master only sends good words; the scan reorder,
-  targets and post-tree scripts of the two levels share some 15 to 20 lines
-  each.
+- The bench case `victim_every_set` was added after the run, for the slice
+  mutant 23 that survived it (a pseudo-LRU bit of one set read as 1): the
+  case fails on that mutant and on five other stuck bits applied by hand,
+  and passes on the RTL, but no sign-off mutation run has included it.
+- Known weaknesses: the inverted clock of the input queue's clock gate
+  survives at both levels, because the entry then loads the same word half
+  a cycle early while it is free, which no function run can see; its flops
+  would shift on the wrong edge in a scan chain, but the RTL has no chains.
+  The top's control mutant of the input queue's credit return during
+  start-up survives at the top, since no request reaches a slice until at
+  least 250 cycles after its start-up credits; the slice's own bench catches
+  it, and a bit of the completion word while its valid is low, which the top
+  samples only while valid. The ring's handling of a bad-parity word cannot
+  be reached from the top, since the configuration master only sends good
+  words. The scan reorder, targets and post-tree scripts of the two levels
+  share some 15 to 20 lines each, and the notch check repeats one four-line
+  test for each kind of shape.
 
 ## Building and testing
 
@@ -140,9 +142,9 @@ separate checks that it counts:
 - each of the project's own checks once on a damaged input, where it must
   fail.
 
-On this machine a clean copy of commit 79ce436 took about 20 minutes, 11 of
-them in the first check, and 32 minutes while sign-off runs loaded the
-machine.
+On this machine a clean copy of commit 9f60a62 took about 29 minutes, 15 of
+them in the first check, while two sign-off runs loaded the machine (a clean
+copy of 79ce436 took about 20 minutes on an idle machine).
 
 Other targets:
 
@@ -157,7 +159,7 @@ Other targets:
 | `make views` | the hand-off views of both levels in `build/handoff` |
 | `make slice-synth`, `slice-place`, `slice-final`, `slice-views` | the slice flow by stage |
 | `make top-synth`, `top-place`, ... | the top flow by stage |
-| `make signoff` | both levels from a clean checkout to GDS, then the sign-off command, the project's own scripts and the views (`scripts/signoff.sh`; `THREADS=N`, `RECORD=--record`) |
+| `make signoff` | both levels from a clean checkout to GDS, then the sign-off command, the project's own scripts and the views; the slice's checks run beside the top's layout (`scripts/signoff.sh`; `THREADS=N` for layouts and sign-off runs, `CHECK_THREADS=N` for the rest, `RECORD=--record`) |
 
 The build writes to `build/`. The project needs the machine's sign-off
 command `signoff` (the project's sign-off: only its `SIGNOFF PASS` is signed
