@@ -61,7 +61,8 @@ $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB) $(SLICE_VIEWS_DIR)/
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on each, flat timing, the targets
 # script, the shift simulations and the four-state start. THREADS sets the
-# cores of each step, RECORD=--record writes the figures to runs/signoff.csv.
+# cores of each step, RECORD=--record writes the figures to runs/signoff.csv,
+# and RELEASE=--release applies the release bars, under which an open item fails.
 signoff:
 	bash $(ROOT)/scripts/signoff.sh
 

@@ -24,16 +24,28 @@ Normal operation
 * The directory's request buffers keep a word per cycle on each port only
   while the credit loop, through both ends, is shorter in cycles than their
   depth in words.
-* The mesh stop merges the acknowledgments that carry one tag into one
-  record with the count of cores, and may put two records of one tag in one
-  word. The acknowledgment port carries two records per cycle, and the
-  workload can send up to 1.6 multicast words per cycle (*Plan*,
-  Throughput), so on average a multicast word may take at most 1.25 records.
-* Every acknowledgment must reach the directory within the bound given in
-  *Interface specification*, Link start-up, counted from the multicast word
-  that asked for it. The bound is needed for correctness. For the full
-  request rate the mean round trip must also stay below about 71 cycles
-  (*Plan*, Pending entries in flight).
+* Every mesh port is timed to ``core_clk`` with the budgets of *Plan*, Top
+  port budgets. The hand-off SDC and the top's Liberty carry them (see
+  Hand-off views).
+
+Acknowledgments
+~~~~~~~~~~~~~~~
+
+The mesh stop has these duties for every multicast word that the directory
+sends:
+
+* It merges the acknowledgments that carry one tag into one record with the
+  count of cores, and may put two records of one tag in one word. The
+  acknowledgment port carries two records per cycle, and the workload can
+  send up to 1.6 multicast words per cycle (*Plan*, Throughput), so on
+  average a multicast word may take at most 1.25 records.
+* It delivers every acknowledgment within 500 cycles of the multicast word
+  that asked for it (*Interface specification*, Link start-up). The bound is
+  needed for correctness, because the directory's quiet time after a reset
+  (512 cycles) relies on it. For the full request rate the mean round trip
+  must also stay below about 71 cycles (*Plan*, Pending entries in flight).
+* It discards every acknowledgment that it holds or receives while
+  ``dir_ready`` is low.
 
 Requests
 ~~~~~~~~
@@ -43,6 +55,9 @@ Requests
 * Invalidations may use either port. Invalidations by ASID or VMID, and
   invalidations by address of unknown size, are not ordered against the
   rest.
+* The directory drops a request word that arrives while ``dir_ready`` is
+  low, without a completion or a credit. The mesh stop holds no request
+  credits then, so it sends none.
 
 Ready and reset
 ~~~~~~~~~~~~~~~
@@ -50,12 +65,17 @@ Ready and reset
 * ``mesh_ready`` is registered in the mesh stop, low in its reset and until
   its links are up.
 * While ``dir_ready`` is low the mesh stop holds no request or
-  acknowledgment credits and sends nothing on those ports. It discards every
-  acknowledgment that it holds or receives.
+  acknowledgment credits and sends nothing on those ports.
+* ``dir_ready`` stays low while the core domain is in reset and for the
+  512-cycle quiet time after it.
 * Once it sees ``dir_ready`` high, the mesh stop returns its whole multicast
   and completion depth, one credit per cycle. Its buffers must by then hold
   no word from before the reset, which the acknowledgment bound already
   implies for multicast words.
+* The directory then sends its start-up flush, one invalidate-all word to
+  all 64 cores, and returns its request credits only after 64
+  acknowledgments. The mesh stop must carry the flush like any other
+  multicast word.
 * Dropping ``mesh_ready`` resets the directory's core domain (*Interface
   specification*, Resets), so a reset of the mesh stop alone costs the
   directory's record and a start-up flush to every core.
@@ -77,28 +97,65 @@ relies on:
   with the unknown size.
 * Every core in a multicast mask acts on the word and then returns one
   acknowledgment for its tag. An invalidate-all word drops every TLB entry.
-* A requester sends again every invalidation whose completion was lost to a
-  reset of the directory's core domain or of the mesh stop. A fill whose
-  completion was lost is cancelled by the start-up flush, which reaches every
-  core before request credits return.
+* After a reset of the directory's core domain or of the mesh stop, a
+  requester sends again, with a new transaction number, every invalidation
+  whose completion may have been lost, and ignores any completion of the
+  abandoned one. A fill whose completion was lost is cancelled by the
+  start-up flush, which reaches every core before request credits return.
 
 Clocks and resets
 -----------------
 
-* The mesh stop runs on ``core_clk``, and every mesh port is timed to it.
-  The port budgets are in *Plan*, Top port budgets.
-* ``fab_clk`` serves only the AHB-Lite slave and is asynchronous to
-  ``core_clk``.
-* Scan shift uses the same clock ports (*Plan*, Clocks and corners).
-  ``scan_en`` is held low in functional mode.
-* ``core_rst_n`` and ``fab_rst_n`` are active low and may be asserted at any
-  time. Their minimum lengths are in *Interface specification*, Resets.
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - ``func``
+     - ``shift``
+     - notes
+   * - ``core_clk``
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - mesh ports, slices and the hub
+   * - ``fab_clk``
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - the AHB-Lite slave and its side of the crossing, asynchronous to
+       ``core_clk``
+
+* Both clocks enter on the top edge over the spine. The top's tree reaches
+  the registers of both levels 475.7 ps after the ``core_clk`` port at SS,
+  with 53.0 ps of skew (``make top-targets``, clean-clone run of the
+  release). The top's Liberty includes this latency in its arcs.
+* Scan shift uses the same clock ports at 10 ns. ``scan_en`` is held low in
+  functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - release
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - inside, on the third rising edge after the port rises
+   * - ``fab_rst_n``
+     - 8 ``fab_clk`` cycles
+     - the AHB-Lite slave from the fourth (or fifth) rising edge after the
+       port rises
+
+* Both resets are active low and may be asserted at any time, without a
+  clock. Each passes a synchronizer inside, so the port sees no timing
+  relation but a bound of one core clock period on the wire.
 * At power-on both resets must be asserted together for at least their
   minimum lengths. That defines the epoch, which a core reset alone keeps.
 * Either domain may be reset alone. While the core domain is in reset,
   AHB-Lite accesses to core-domain registers end with an error response.
+  While ``fab_rst_n`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp``
+  low, and the master must keep ``ahb_htrans`` IDLE.
 * After a core reset the directory takes requests only once the quiet time
-  and the start-up flush are over. *Plan*, Resets, estimates the time.
+  and the start-up flush are over, about 610 cycles from the start of a
+  minimum-length reset (*Plan*, Resets, an estimate).
 
 Pins
 ----
@@ -109,6 +166,88 @@ completion pins on its top edge, clustered toward the inner corner. AHB-Lite,
 scan, clocks and resets are on the top edge, the clocks and resets over the
 spine. The derivation and the pin counts are in *Plan*, Floorplan. The exact
 positions are in the pin placement that we hand over.
+
+Power
+-----
+
+The top carries the supply of all eight slices and of its own logic from
+the bumps. *Power grid of the top level* derives the grid.
+
+* VDD and VSS each have a mesh on M8 (horizontal) and M9 (vertical) over
+  the whole outline except the notch. Straps are 1.6 um wide and alternate
+  between the supplies every 4 um, so each supply has one strap every 8 um.
+* Bumps sit on a 40 um lattice of each supply, VDD at x = 4 + 40 i,
+  y = 4 + 40 j and VSS at x = 24 + 40 i, y = 24 + 40 j (um, from the die's
+  lower left corner), 151 VDD and 138 VSS bumps outside the notch. Each
+  bump's pad is 16 um and lands on the M9 strap of its supply.
+* Sign-off feeds the grid at points 3 um apart on the three M9 straps under
+  each pad's middle 12 um (2,182 points for VDD, 2,070 for VSS). The
+  chip's bump plan must keep these positions, or the drop must be computed
+  again.
+* The static drop limit of 2% is shared out as 1.6% for the top and 0.4%
+  for a slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of the drop
+     - measured (worst rail)
+   * - ``tsd_top``
+     - 1.6%
+     - 1.32% (VDD)
+   * - ``tsd_slice``
+     - 0.4%
+     - 0.19%
+   * - both
+     - 2%
+     - 1.51%
+
+The measured figures come from the sign-off runs of the release's
+clean-clone build (``ir``), at the workload's power (394 mW for the whole
+top at the typical corner).
+
+* Nothing above M7 is left free for the chip. M8 and M9 carry the mesh and
+  the bumps over the whole outline but the notch, and the top's LEF
+  obstructs both layers there. The top routes its own signals up to M7.
+* The notch is free on every layer, M1 to M9, for the mesh stop.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops a chain
+   * - 0 to 63, eight through each slice (slice ``k`` holds ``8k`` to
+       ``8k+7``), each ending in a segment of top flops
+     - ``core_clk``
+     - 721
+   * - 64 to 71, the top's own
+     - ``core_clk``
+     - 718 or 719
+   * - 72, the top's fabric domain
+     - ``fab_clk``
+     - 97
+
+The lengths are those of the release's clean-clone build, read from the
+chain listings of both levels.
+
+* Scan is mux-D. ``scan_en`` is held high to shift and low for capture and
+  in functional mode, and it also drives the test enable of every clock
+  gate.
+* Chains shift at 10 ns through the functional clock ports. The ``shift``
+  mode's port budgets are 3.0 ns on every port.
+* The scan flops have only an inverted output, so every flop inverts what it
+  shifts, and a chain gives its ``scan_in`` back inverted when it holds an
+  odd number of inverting stages. The chain order that the stitch wrote is
+  in the hand-off (``scan_chains.txt`` of each level), and the shift
+  simulation (``make scan-shift-top``) reads each chain's length and
+  inversion from it.
+* The RTL ties every ``scan_out`` low, and the chains are stitched in the
+  layout, so only the hand-off netlists carry the chains.
 
 Hand-off views
 --------------

@@ -8,6 +8,7 @@ source scripts/steps.sh
 threads=${THREADS:-8}
 check_threads=${CHECK_THREADS:-6}
 record=${RECORD:-}
+release=${RELEASE:-}
 
 # A build step that fails ends the run, since every later step reads its
 # results. Checks already running in the background finish first.
@@ -46,7 +47,7 @@ collect() {
 
 slice_checks() {
   step slice_signoff make slice-signoff SLICE_THREADS="$check_threads" \
-    SLICE_SIGNOFF_ARGS="--out build/signoff/tsd_slice $record"
+    SLICE_SIGNOFF_ARGS="--out build/signoff/tsd_slice $record $release"
   step slice_targets make slice-targets SLICE_THREADS="$check_threads"
   step slice_scan_shift make scan-shift-slice
 }
@@ -71,7 +72,7 @@ build top_layout make top-final TOP_THREADS="$threads"
 group top top_checks
 top_group=$!
 collect "$slice_group" slice
-step top_signoff make top-signoff TOP_THREADS="$threads" TOP_SIGNOFF_ARGS="$record"
+step top_signoff make top-signoff TOP_THREADS="$threads" TOP_SIGNOFF_ARGS="$record $release"
 collect "$top_group" top
 step top_targets make top-targets TOP_THREADS="$check_threads"
 

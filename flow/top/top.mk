@@ -145,8 +145,9 @@ top-ir:
 	  RUN_LOG_NAME_STEM=ir_$(TOP_IR_STAGE)
 
 # FLAT TIMING
-# Both levels' routed netlists and parasitics, each corner in a session of its own.
-TOP_FLAT_DIR = $(TOP_WORK)/flat
+# Both levels' routed netlists and parasitics, each corner in a session of its own. The logs and
+# reports go to the hand-off.
+TOP_FLAT_DIR ?= $(TOP_ROOT)/build/handoff/flat_timing
 TOP_FLAT = TOP_FLAT_DIR=$(TOP_FLAT_DIR) TOP_FINAL=$(TOP_RESULTS) SLICE_FINAL=$(TOP_SLICE_RESULTS) \
   TOP_SLICE_SDC=$(TOP_ROOT)/constraints/tsd_slice.sdc TOP_SDC=$(TOP_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
