@@ -10,6 +10,7 @@ include $(ROOT)/tools/equivalence.mk
 include $(ROOT)/tools/simulation.mk
 include $(ROOT)/flow/slice/slice.mk
 include $(ROOT)/flow/top/top.mk
+include $(ROOT)/flow/handoff.mk
 -include $(ROOT)/model/model.mk
 
 .PHONY: help ci ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan ci-floorplan-top signoff views

@@ -103,12 +103,51 @@ Clocks and resets
 Pins
 ----
 
-The mesh ports sit on the two inner edges of the notch, with the request,
-acknowledgment and ready pins on its left edge and the multicast and
-completion pins on its top edge, clustered toward the inner corner. AHB-Lite,
-scan, clocks and resets are on the top edge, the clocks and resets over the
-spine. The derivation and the pin counts are in *Plan*, Floorplan. The exact
-positions are in the pin placement that we hand over.
+The mesh ports sit on the two inner edges of the notch. AHB-Lite, scan,
+clocks and resets are on the top edge of the die, the clocks and resets over
+the spine. The derivation and the pin counts are in *Plan*, Floorplan.
+
+* The left inner edge holds ``mesh_ready`` and ``dir_ready`` at the inner
+  corner, then both request ports and the acknowledgment port, each as valid,
+  data and credit, running down toward the bottom of the die. Its pins
+  alternate between M4 and M6.
+* The top inner edge holds both multicast ports and the completion port, each
+  as credit, valid and data, running right from the inner corner and
+  clustered near it. Its pins alternate between M5 and M7.
+* Every pin is as wide as its layer's minimum wire and 0.2 um deep, and its
+  outer edge lies on the die edge. The pins are placed every 0.096 um from
+  0.5 um off the inner corner, each on the nearest track of its own layer, so
+  the pitch between neighbours varies around 0.096 um.
+
+The table is generated from the top's hand-off LEF, and ``make
+mesh-pin-table`` checks it against that LEF.
+
+.. include:: mesh_pins.rst
+
+The top keeps these clearances at the notch:
+
+* Nothing of the top lies inside the notch. The final report checks every
+  cell, pin, wire and via, and a shape that only touches the notch edge
+  counts as outside.
+* The rows stop 1.08 um (four rows) from the notch edges, as from every die
+  edge, so no cell of the top stands closer.
+* The router sees an obstruction over the notch on every layer. On a pin's
+  own layer it has a window in front of the pin, as wide as the pin plus the
+  clearance on each side and as deep as the clearance. Among the pins, every
+  track that holds no pin is closed for the clearance inside the die, so a
+  wire of the top reaches the notch edge only as a pin. The clearance is the
+  largest of the layer's wide-shape spacing and end-of-line rules, 0.072 um
+  on each of M4 to M7.
+* The floorplan check holds the mesh pins to their edges, layers and tracks,
+  and the partitions off the notch.
+* Nothing of the top's power grid lies over the notch, and no bump is placed
+  there (*Power grid of the top level*).
+
+The hand-off LEF carries the same pins and the L. Its SIZE is the bounding
+box, its obstruction on every layer is the two rectangles of the L, and an
+OVERLAP polygon gives the outline. The kit's technology LEF defines no
+OVERLAP layer, so a reader given only that technology warns and drops the
+polygon. The obstructions still leave the notch free.
 
 Hand-off views
 --------------

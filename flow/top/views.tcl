@@ -11,6 +11,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 file mkdir $::env(VIEWS_DIR)
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/tsd_top.lef
+  source [file join [file dirname [info script]] abstract_outline.tcl]
+  abstract_outline $::env(VIEWS_DIR)/tsd_top.lef
 }
 
 # CONSTRAINTS WITHOUT DRIVING CELLS
