@@ -10,6 +10,7 @@ include $(ROOT)/tools/equivalence.mk
 include $(ROOT)/tools/simulation.mk
 include $(ROOT)/flow/slice/slice.mk
 include $(ROOT)/flow/top/top.mk
+include $(ROOT)/flow/handoff.mk
 -include $(ROOT)/model/model.mk
 
 .PHONY: help ci ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan ci-floorplan-top signoff views
@@ -19,6 +20,7 @@ help:
 	@echo "make model     the Murphi protocol models"
 	@echo "make signoff   both levels from a clean checkout to GDS, then sign-off"
 	@echo "make views     the hand-off views of both levels in build/handoff"
+	@echo "make check-top-model  the top's timing model against the routed top, mesh ports"
 
 # CI
 # Each step is one check; scripts/ci.sh runs them and counts the results.

@@ -21,3 +21,4 @@ top-09-notch,tsd_top,6_final,0.149,0.000,0.010,0,0,7974,"trial: notch obstructio
 slice-11-review,tsd_slice,6_final,0.137,0.000,0.008,0,0,9189,"credit spent from the pin register (V2); make signoff from a clean clone of dce0c31: SIGNOFF PASS"
 top-10-edge,tsd_top,6_final,0.124,0.000,0.013,0,0,7655,"review's RTL changes, notch obstruction at the die edge; make signoff from a clean clone of dfb6228: 12 steps passed, SIGNOFF PASS, 1,436 router markers"
 top-10-review,tsd_top,6_final,0.129,0.000,0.007,0,0,7660,"notch windows and closed tracks (V4): 0 router markers; make signoff from a clean clone of dce0c31: 12 steps passed, SIGNOFF PASS at both levels"
+top-11-model,tsd_top,6_final,,,,,,,"hand-off models against the routed top at the 718 mesh ports, func: arcs within 1.3 ps (pass); with the BUFx4 driver, request and ack inputs off by up to 10.9 ps setup, 9.7 ps hold at SS (lumped pin capacitance), listed miss"
