@@ -69,19 +69,33 @@ signoff:
 	bash $(ROOT)/scripts/signoff.sh
 
 # HAND-OFF VIEWS
-# GDS, abstract, a timing model a corner, netlist, parasitics and constraints
-# of each level, from its routed database.
+# GDS, abstract, a timing model a corner, netlist, parasitics, chain order
+# and stand-alone constraints of each level, from its routed database. Each
+# view's own check runs on it, and once on a damaged copy, where it must fail.
 HANDOFF_DIR = $(BUILD)/handoff
 
+# $(call must_fail,TARGET,WORDS): TARGET fails, and its log holds WORDS.
+must_fail = if $(MAKE) -f $(ROOT)/Makefile $(1) > $(BUILD)/handoff-$(1).log 2>&1; then \
+  echo "views: $(1) passed on a damaged input"; exit 1; fi; \
+  grep -q '$(2)' $(BUILD)/handoff-$(1).log || { tail -5 $(BUILD)/handoff-$(1).log; exit 1; }; \
+  echo "views: $(1) failed on its damaged input, as it must"
+
 views: slice-views top-views
-	mkdir -p $(HANDOFF_DIR)/tsd_slice
+	mkdir -p $(HANDOFF_DIR)/tsd_slice $(HANDOFF_DIR)/tsd_top
 	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF_DIR)/tsd_slice/tsd_slice.gds
 	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF_DIR)/tsd_slice/tsd_slice.v
 	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF_DIR)/tsd_slice/tsd_slice.spef
+	cp $(SLICE_RESULTS)/scan_chains.txt $(HANDOFF_DIR)/tsd_slice/scan_chains.txt
 	cp $(SLICE_VIEWS_DIR)/tsd_slice.lef $(SLICE_VIEWS_DIR)/tsd_slice_*.lib $(HANDOFF_DIR)/tsd_slice/
-	cp $(ROOT)/constraints/tsd_slice.sdc $(HANDOFF_DIR)/tsd_slice/
 	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/tsd_top/tsd_top.gds
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/tsd_top/tsd_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/tsd_top/tsd_top.spef
-	cp $(ROOT)/constraints/tsd_top.sdc $(HANDOFF_DIR)/tsd_top/
+	cp $(TOP_RESULTS)/scan_chains.txt $(HANDOFF_DIR)/tsd_top/scan_chains.txt
+	$(MAKE) -f $(ROOT)/Makefile handoff-sdc check-handoff-sdc
+	@$(call must_fail,check-handoff-sdc-damaged,differ by more than 1 ps)
+	$(MAKE) -f $(ROOT)/Makefile check-top-model
+	@$(call must_fail,check-top-model-bad,FAIL over tolerance)
+	$(MAKE) -f $(ROOT)/Makefile mesh-pin-table
+	@$(call must_fail,mesh-pin-table-bad-input,does not end on an inner edge of the notch)
+	cd $(HANDOFF_DIR) && find tsd_slice tsd_top flat_timing -type f | sort | xargs sha256sum > MANIFEST
 	cd $(HANDOFF_DIR) && ls -l tsd_slice tsd_top

@@ -291,52 +291,89 @@ chain listings of both levels.
 Hand-off views
 --------------
 
+``make views`` writes the views of both levels from their routed databases
+into ``build/handoff``, a folder a level, with a ``MANIFEST`` of their
+checksums.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 22 48 30
 
    * - view
      - contents
      - for
-   * - GDS
+   * - ``tsd_top.gds``
      - the assembled top with the eight slices merged in
      - chip assembly
-   * - LEF
-     - abstracts of ``tsd_top`` and ``tsd_slice``, with outline, pins and
-       routing obstructions
+   * - ``tsd_top.lef``, ``tsd_slice.lef``
+     - abstracts with pins and obstructions; the top's is cut to the L, with
+       the notch free on every layer
      - chip floorplan and routing
-   * - Liberty
-     - timing models of ``tsd_top`` and ``tsd_slice`` at the slow, typical
-       and fast corners, each written in a session of its own from the SDC
-       without its driving cell
-     - chip timing, and the top's model is the timing model for the mesh
-       stop
-   * - netlist
-     - Verilog of each level after routing
+   * - ``tsd_top_slow.lib``, ``_fast.lib``, ``_typ.lib``
+     - the top's timing model at each corner, each written in a session of
+       its own from the SDC without its driving cell
+     - the mesh stop and chip timing
+   * - ``tsd_slice_slow.lib``, ``_fast.lib``, ``_typ.lib``
+     - the slice's timing model at each corner, as the top was built and
+       signed off with it
+     - checking a slice in place
+   * - ``tsd_top.v``, ``tsd_slice.v``
+     - Verilog of each level after routing, with the scan chains
      - chip timing and simulation
-   * - SPEF
-     - parasitics of each level, one file for all corners, since the kit
-       has one set of extraction rules
+   * - ``tsd_top.spef``, ``tsd_slice.spef``
+     - parasitics of each level, one file for all corners, since the kit has
+       one set of extraction rules
      - flat timing
-   * - SDC
-     - constraints of each level by mode (``func``, ``shift``); the port
-       budgets are set against the registers' mean clock arrival by a helper
-       of the sign-off command, which the SDC sources
-     - chip timing
-   * - pin placement
-     - the top's pin positions and layers, in its LEF
-     - placing the mesh stop against the notch
-   * - partition budgets
-     - the slice's port budgets (*Partition budgets*)
-     - checking the slices in place
-   * - flat timing reports
-     - timing across both levels with extracted parasitics
+   * - ``tsd_top_func.sdc``, ``tsd_top_shift.sdc``
+     - the top's constraints by mode, stand-alone, with the port budgets as
+       numbers against a named register clock pin
+     - chip timing, the mesh stop's budgets
+   * - ``tsd_slice_func.sdc``, ``tsd_slice_shift.sdc``
+     - the partition budgets, one set for all eight copies in either
+       orientation (*Partition budgets*)
+     - checking a slice in place
+   * - ``scan_chains.txt``
+     - the order of every chain as the stitch wrote it
+     - test
+   * - ``flat_timing/``
+     - flat timing of both levels with extracted parasitics, each mode and
+       corner, with the nearest and the farthest pair of slices in both
+       orientations (``make top-flat-timing``)
      - accepting the budgets
+   * - pin placement
+     - the table above (``doc/mesh_pins.rst``), from ``tsd_top.lef``
+     - placing the mesh stop against the notch
+
+The views are checked as they are written:
+
+* Each stand-alone SDC is read back on the routed netlist and parasitics in
+  a session of its own, and every port's setup and hold slack must equal
+  that under the project's SDC within 1 ps at each corner
+  (``make check-handoff-sdc``).
+* The top's model is timed at the mesh ports against the routed top at
+  both corners. Its arcs agree within 1.3 ps, against a tolerance of 7.2 ps,
+  the top's smallest hold margin (``make check-top-model``, run record
+  top-11-model).
+* The pin table must equal the one written from the LEF
+  (``make mesh-pin-table``).
+
+Each of these checks is also run on a damaged copy of its input, where it
+must fail.
+
+The top's model gives each input the whole capacitance of its port net as
+pin capacitance, so a driver at the mesh stop sees it as one lumped load.
+With the ``BUFx4_ASAP7_75t_L`` driver of the budgets, the model is
+pessimistic in setup and optimistic in hold at the request and
+acknowledgment inputs, by up to 10.9 ps and 9.7 ps at SS and 6.9 ps and
+6.2 ps at FF (``make check-top-model-driven``, which fails). Until input
+buffers stand at the notch pins, the mesh stop must keep 10 ps of extra hold
+margin at those inputs against the model, or time them against the routed
+netlist and SPEF.
 
 Rebuilding the views
 --------------------
 
-``make signoff`` rebuilds every level from a clean checkout to GDS and runs
-sign-off on it. ``make views`` then writes the hand-off views from the routed
-databases into ``build/handoff``, a folder a level. The README describes the
-build and the tools it needs, and says which levels are signed off.
+``make signoff`` rebuilds every level from a clean checkout to GDS, runs
+sign-off on it and writes the flat timing reports. ``make views`` then
+writes and checks the hand-off views. The README says which commit the
+release was built from and which levels are signed off.

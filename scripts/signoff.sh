@@ -76,7 +76,4 @@ step top_signoff make top-signoff TOP_THREADS="$threads" TOP_SIGNOFF_ARGS="$reco
 collect "$top_group" top
 step top_targets make top-targets TOP_THREADS="$check_threads"
 
-# HAND-OFF
-step views make views TOP_THREADS="$threads" SLICE_THREADS="$threads"
-
 summary
