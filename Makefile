@@ -4,6 +4,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD := $(ROOT)/build
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
+HANDOFF_DIR = $(BUILD)/handoff
 
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/tools/equivalence.mk
@@ -72,7 +73,6 @@ signoff:
 # GDS, abstract, a timing model a corner, netlist, parasitics, chain order
 # and stand-alone constraints of each level, from its routed database. Each
 # view's own check runs on it, and once on a damaged copy, where it must fail.
-HANDOFF_DIR = $(BUILD)/handoff
 
 # $(call must_fail,TARGET,WORDS): TARGET fails, and its log holds WORDS.
 must_fail = if $(MAKE) -f $(ROOT)/Makefile $(1) > $(BUILD)/handoff-$(1).log 2>&1; then \
