@@ -324,13 +324,14 @@ checksums.
      - parasitics of each level, one file for all corners, since the kit has
        one set of extraction rules
      - flat timing
-   * - ``tsd_top_func.sdc``, ``tsd_top_shift.sdc``
-     - the top's constraints by mode, stand-alone, with the port budgets as
-       numbers against a named register clock pin
+   * - ``tsd_top_MODE_CORNER.sdc``
+     - the top's constraints for ``func`` and ``shift`` at ``slow`` and
+       ``fast``, stand-alone, with the port budgets as numbers against a
+       named register clock pin
      - chip timing, the mesh stop's budgets
-   * - ``tsd_slice_func.sdc``, ``tsd_slice_shift.sdc``
+   * - ``tsd_slice_MODE_CORNER.sdc``
      - the partition budgets, one set for all eight copies in either
-       orientation (*Partition budgets*)
+       orientation (*Partition budgets*), as the same four files
      - checking a slice in place
    * - ``scan_chains.txt``
      - the order of every chain as the stitch wrote it
@@ -343,6 +344,16 @@ checksums.
    * - pin placement
      - the table above (``doc/mesh_pins.rst``), from ``tsd_top.lef``
      - placing the mesh stop against the notch
+
+Port budgets count from the mean clock arrival at the registers. The
+project's SDC sets them against the clock pin of the register nearest that
+mean, which it finds at each corner. The hand-off SDC names that pin, with
+its arrival and the mean, in its header. The timer credits the clock path
+that the named pin shares with each port's register, so counting from
+another register near the mean moves port slacks. One file for both
+corners, with one pin, differed from the project's timing of the top by up
+to 13.3 ps (run record top-12-handoff), and so each corner has its own
+file.
 
 The views are checked as they are written:
 

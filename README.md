@@ -103,8 +103,18 @@ Open or not done:
 - The sign-off DRC draws a fifth of the windows of each die (479 of 2,392 at
   the top, 40 of 200 in the slice); the windows that no run drew are
   unchecked.
-- The hand-off SDC sources the sign-off command's helper for its port
-  budgets, so an integrator needs that file or the budgets written out.
+- The top's timing model gives each input the whole capacitance of its port
+  net as pin capacitance, so with the `BUFx4_ASAP7_75t_L` driver of the
+  budgets it is pessimistic in setup and optimistic in hold at the request
+  and acknowledgment inputs by up to 10.9 ps and 9.7 ps at SS
+  (`make check-top-model-driven` fails, run record top-11-model). Its arcs
+  agree with the routed top within 1.3 ps. Input buffers at the notch pins
+  would close it.
+- Port budgets count from one register's clock pin near the mean arrival,
+  and the timer's pessimism credit for the clock path that the pin shares
+  with each port's register moves port slacks by up to 13 ps between two
+  such registers (run record top-12-handoff). The hand-off SDC therefore has
+  a file for each corner.
 - The bench case `victim_every_set` was added after the run, for the slice
   mutant 23 that survived it (a pseudo-LRU bit of one set read as 1): the
   case fails on that mutant and on five other stuck bits applied by hand,
@@ -156,10 +166,10 @@ Other targets:
 | `make scan-shift-top` | the same through all 73 chains of the routed top, with the slices' netlists |
 | `make top-flat-timing` | flat timing of both levels' routed netlists and parasitics, each mode and corner, against the partition budgets |
 | `make slice-targets`, `make top-targets` | the targets that sign-off does not measure: skew and insertion through both levels, SLVT share, utilization, layers, drop of both levels |
-| `make views` | the hand-off views of both levels in `build/handoff` |
+| `make views` | the hand-off views of both levels in `build/handoff`, each checked on itself and on a damaged copy: `make check-handoff-sdc`, `make check-top-model`, `make mesh-pin-table` |
 | `make slice-synth`, `slice-place`, `slice-final`, `slice-views` | the slice flow by stage |
 | `make top-synth`, `top-place`, ... | the top flow by stage |
-| `make signoff` | both levels from a clean checkout to GDS, then the sign-off command, the project's own scripts and the views; the slice's checks run beside the top's layout (`scripts/signoff.sh`; `THREADS=N` for layouts and sign-off runs, `CHECK_THREADS=N` for the rest, `RECORD=--record`) |
+| `make signoff` | both levels from a clean checkout to GDS, then the sign-off command and the project's own scripts; the slice's checks run beside the top's layout (`scripts/signoff.sh`; `THREADS=N` for layouts and sign-off runs, `CHECK_THREADS=N` for the rest, `RECORD=--record`, `RELEASE=--release` for the release bars); `make views` follows it |
 
 The build writes to `build/`. The project needs the machine's sign-off
 command `signoff` (the project's sign-off: only its `SIGNOFF PASS` is signed
