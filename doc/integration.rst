@@ -243,7 +243,7 @@ the bumps. *Power grid of the top level* derives the grid.
      - 1.51%
 
 The measured figures come from the sign-off runs of the release's
-clean-clone build (``ir``), at the workload's power (394 mW for the whole
+clean-clone build (``ir``), at the workload's power (393 mW for the whole
 top at the typical corner).
 
 * Nothing above M7 is left free for the chip. M8 and M9 carry the mesh and

@@ -23,3 +23,4 @@ top-10-edge,tsd_top,6_final,0.124,0.000,0.013,0,0,7655,"review's RTL changes, no
 top-10-review,tsd_top,6_final,0.129,0.000,0.007,0,0,7660,"notch windows and closed tracks (V4): 0 router markers; make signoff from a clean clone of dce0c31: 12 steps passed, SIGNOFF PASS at both levels"
 top-11-model,tsd_top,6_final,,,,,,,"hand-off models against the routed top at the 718 mesh ports, func: arcs within 1.3 ps (pass); with the BUFx4 driver, request and ack inputs off by up to 10.9 ps setup, 9.7 ps hold at SS (lumped pin capacitance), listed miss"
 top-12-handoff,tsd_top,6_final,,,,,,,"hand-off SDC of each level, mode and corner read back against the project SDC: 0.000 ps (one file a mode: 13.3 ps at the top, pessimism credit of the reference pin); abstract cut to the L; mesh pin table"
+top-13-release,tsd_top,6_final,0.129,0.000,0.007,0,0,7660,"release 1.0: make signoff RELEASE=--release and make views from a clean clone of 88045d4, SIGNOFF PASS at both levels; second draw (--seed 2) SIGNOFF PASS at both levels"

@@ -11,21 +11,23 @@ macros (`fakeram_256x64`) in all.
 
 *The routed top (`make top-routed-image`, scaled down). The routed slice is in `doc/images/tsd_slice_routed.png`.*
 
-**Status: signed off.** One `make signoff` from a clean clone of commit dce0c31 ended in
-SIGNOFF PASS at both levels: `tsd_slice`, and `tsd_top` with the eight
-slices merged into its GDS, which also holds the slice's run to the same GDS
-and RTL. Every project script in it passed (12 steps, none failed), and
-`signoff/pending` is empty. What was not run or stays weak is listed below.
+**Status: release 1.0, signed off at both levels.** Release 1.0 is commit
+88045d4. One `make signoff RELEASE=--release` from a clean clone of that
+commit ended in SIGNOFF PASS at both levels under the release bars, with
+every project script passing (11 steps, none failed), and `make views` then
+passed in the same clone (run record top-13-release). `signoff/pending` is
+empty. The layout pictures come from the build of dce0c31, whose routed DEFs
+equal the release's byte for byte. Later commits add three bench cases and
+documents; what was not run or stays weak is listed below.
 
 ## Targets and results
 
-The figures come from one `make signoff RECORD=--record` from a clean clone
-of commit dce0c31, on eight threads: both levels built from the checkout to
-GDS, the sign-off command on each, the project's own scripts and the views
-(run records slice-11-review and top-10-review). `runs/signoff.csv` holds
-that run's figures. Later commits add the bench case `victim_every_set` and
-documents, and change no RTL, constraint or flow file. Run records are in
-`runs/`, and `runs/runs.csv` holds the table of runs.
+The figures come from the release run of commit 88045d4 (run record
+top-13-release): both levels built from the checkout to GDS, the sign-off
+command on each with `--release`, and the project's own scripts. Its
+`record` check found every figure within 2% of `runs/signoff.csv`, which the
+clean-clone run of dce0c31 wrote. Run records are in `runs/`, and
+`runs/runs.csv` holds the table of runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -52,7 +54,7 @@ documents, and change no RTL, constraint or flow file. Run records are in
 | die outline (L, bounding box) | goal at freeze: 232,240.6 um2 | 513.216 x 452.52 um, 232,240.5 um2 (226,440 inside the L) | sign-off `goals` |
 | slice outline | goal at freeze: 18,065.3 um2 | 18,065.2 um2 | sign-off `goals` |
 | coverage of the RTL | 90% of lines and branches | top's bench: 99.5% lines, 99.0% branches; slice alone 100%, 98.8% | sign-off `coverage` |
-| mutation check | 85% of 30, 70% of 20 in control | slice 27 of 30, 20 of 20; top 30 of 30, 19 of 20 | sign-off `mutants` |
+| mutation check | 85% of 30, 70% of 20 in control | release draw: slice 28 of 30, 20 of 20 (top's bench alone, as at a release); top 30 of 30, 19 of 20. Second draw (`--seed 2`): slice 30 of 30, 20 of 20; top 29 of 30, 18 of 20, then 30 of 30 and 20 of 20 with the cases of 5ef448b | sign-off `mutants` |
 
 Figures that rest on the SRAM's typical-only timing view are estimates: every
 path through `fakeram_256x64` carries a 10% derate on that view.
@@ -73,7 +75,9 @@ Closed:
 
 - the specification (`doc/interface.rst`, `doc/plan.rst`), the review table
   with R1 to R11, S1 to S6, the two findings of the models and V1 to V6 of
-  the review of the first full pass, and the integration notes;
+  the review of the first full pass, and the integration notes
+  (`doc/integration.rst`: the mesh stop's duties, clocks and resets, pins,
+  power, scan and the hand-off views);
 - the two Murphi models (`make model`, 6 configurations, each under five
   minutes) and their 15 rule switches, each of which gives a counterexample;
   every counterexample is a named directed case of the bench and passes;
@@ -82,56 +86,64 @@ Closed:
   interface left open settled and checked, the AHB-Lite transfers at each of
   the first five edges after reset, the rate of each request type at one
   slice, and the slice's own bench for its link ports;
-- `make signoff` from a clean clone of dce0c31: 12 steps passed and none failed, with SIGNOFF PASS at both levels (run record top-10-review);
+- release 1.0: `make signoff RELEASE=--release` and `make views` from a clean
+  clone of 88045d4, SIGNOFF PASS at both levels (run record top-13-release);
+- a second draw of both levels' sampled checks (`--seed 2 --release`, whole
+  runs on the same layouts), SIGNOFF PASS at both levels; its three
+  surviving mutants at the top have bench cases (5ef448b), which a second
+  `--seed 2` mutation run catches;
 - flat timing of the nearest and farthest pair in both orientations, both
   modes and both corners, with every slice port within its partition budget
-  (`make top-flat-timing`, run record top-10-review); skew, insertion, SLVT
-  share, layers and the drop of both levels (`make top-targets`);
+  (`make top-flat-timing`, reports in `build/handoff/flat_timing`); skew,
+  insertion, SLVT share, layers and the drop of both levels
+  (`make top-targets`);
+- the hand-off views (`make views`): stand-alone SDC of each level, mode and
+  corner, read back within 0.000 ps of the project's SDC at every port
+  (run record top-12-handoff); the top's abstract cut to its L outline; the
+  mesh pin table written from it; the top's timing model, whose arcs agree
+  with the routed top within 1.3 ps (run record top-11-model);
 - the project's own checks, each seen to fail on a damaged input: the
   four-state start (`make fourstate`, two planted faults of the sign-off
   run), the shift simulations of the slice's 8 chains and the top's 73
   (`make scan-shift-slice`, `make scan-shift-top`), the equivalence proof of
   the placed slice, the floorplan check of both levels, the notch check in
-  the top's final report, flat timing and the targets scripts;
-- `make views` (hand-off GDS, LEF, Liberty per corner, netlist, SPEF and SDC
-  of both levels in `build/handoff`).
+  the top's final report, flat timing, the targets scripts and the three
+  checks of the hand-off views.
 
 Open or not done:
 
-- Release 1.0 has not been made: no whole run with `--release`, and no
-  second draw of each level's sampled checks (`--seed 2`) on these layouts.
 - The sign-off DRC draws a fifth of the windows of each die (479 of 2,392 at
-  the top, 40 of 200 in the slice); the windows that no run drew are
-  unchecked.
+  the top, 40 of 200 in the slice). Two draws checked 58 of the slice's 200
+  windows; the windows that neither drew are unchecked.
 - The top's timing model gives each input the whole capacitance of its port
   net as pin capacitance, so with the `BUFx4_ASAP7_75t_L` driver of the
   budgets it is pessimistic in setup and optimistic in hold at the request
   and acknowledgment inputs by up to 10.9 ps and 9.7 ps at SS
-  (`make check-top-model-driven` fails, run record top-11-model). Its arcs
-  agree with the routed top within 1.3 ps. Input buffers at the notch pins
-  would close it.
+  (`make check-top-model-driven` fails, a listed miss, run record
+  top-11-model). Input buffers at the notch pins would close it; until then
+  the integration notes ask the mesh stop for 10 ps of extra hold margin
+  there.
 - Port budgets count from one register's clock pin near the mean arrival,
   and the timer's pessimism credit for the clock path that the pin shares
   with each port's register moves port slacks by up to 13 ps between two
   such registers (run record top-12-handoff). The hand-off SDC therefore has
   a file for each corner.
-- The bench case `victim_every_set` was added after the run, for the slice
-  mutant 23 that survived it (a pseudo-LRU bit of one set read as 1): the
-  case fails on that mutant and on five other stuck bits applied by hand,
-  and passes on the RTL, but no sign-off mutation run has included it.
+- The bench cases of 5ef448b came after the release: the release's own
+  mutation draw and the whole runs have not been repeated with them.
 - Known weaknesses: the inverted clock of the input queue's clock gate
   survives at both levels, because the entry then loads the same word half
   a cycle early while it is free, which no function run can see; its flops
   would shift on the wrong edge in a scan chain, but the RTL has no chains.
-  The top's control mutant of the input queue's credit return during
-  start-up survives at the top, since no request reaches a slice until at
-  least 250 cycles after its start-up credits; the slice's own bench catches
-  it, and a bit of the completion word while its valid is low, which the top
-  samples only while valid. The ring's handling of a bad-parity word cannot
-  be reached from the top, since the configuration master only sends good
-  words. The scan reorder, targets and post-tree scripts of the two levels
-  share some 15 to 20 lines each, and the notch check repeats one four-line
-  test for each kind of shape.
+  At a release the slice's own bench does not count, so bit 14 of the
+  completion word while its valid is low survives at the slice, since the
+  top samples that word only while valid. The top's control mutant of the
+  input queue's credit return during start-up survives at the top, since no
+  request reaches a slice until at least 250 cycles after its start-up
+  credits; the slice's own bench catches both. The ring's handling of a
+  bad-parity word cannot be reached from the top, since the configuration
+  master only sends good words. The scan reorder, targets and post-tree
+  scripts of the two levels share some 15 to 20 lines each, and the notch
+  check repeats one four-line test for each kind of shape.
 
 ## Building and testing
 
@@ -152,9 +164,10 @@ separate checks that it counts:
 - each of the project's own checks once on a damaged input, where it must
   fail.
 
-On this machine a clean copy of commit 9f60a62 took about 29 minutes, 15 of
-them in the first check, while two sign-off runs loaded the machine (a clean
-copy of 79ce436 took about 20 minutes on an idle machine).
+On this machine a clean copy of commit 88045d4 took about 44 minutes, 16 of
+them in the first check, while the release run and a second sign-off draw
+loaded the machine (a clean copy of 79ce436 took about 20 minutes on an idle
+machine).
 
 Other targets:
 
