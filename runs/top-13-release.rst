@@ -130,11 +130,16 @@ settings, and the sign-off configuration are the same.
      - 20 of 20
    * - ``tsd_top``
      - SIGNOFF PASS
-     - 479 of 2,392, 0 markers beyond a stock block's
+     - 479 of 2,392, 0 markers beyond a stock block's; about 231 of them
+       also in the first draw, about 718 checked by either
      - 29 of 30
      - 18 of 20
 
-The windows are read from each window's GDS by ``scripts/drc_windows.py``.
+The windows are read from each window's GDS by ``scripts/drc_windows.py``,
+which places a window by the shapes under 2 um that it holds. In the slice
+it placed all 40 windows of each draw apart. In the top it could not tell
+apart five pairs of windows of the first draw and four of the second, near
+the notch and the die's edges, so the top's counts are approximate.
 The top's second draw left three survivors:
 
 - 6: a pseudo-LRU row compare of slice 4 stuck at 1, which rewrites one set's
@@ -155,6 +160,3 @@ Not run
 
 - DRC on the windows that neither draw took.
 - A whole release run on 5ef448b or later.
-- The top's second-draw window list against the first (the script reads
-  each of the 958 window files, and its result is in the closing figures
-  only if it finished).

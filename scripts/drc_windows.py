@@ -22,21 +22,24 @@ def window_of(path):
     rows = math.ceil(die.height() / 10 - 1e-9)
 
     # Rails, straps and the boundary run past the window, so only shapes
-    # smaller than 2 um mark its extent.
-    box = db.Box()
+    # smaller than 2 um count, and the cell that holds most of their centres
+    # is the window. Shapes that reach over its edge fall in its neighbours.
+    width = die.width() / columns
+    height = die.height() / rows
+    votes = {}
     limit = int(2.0 / layout.dbu)
     for layer in layout.layer_indexes():
         shapes = top.begin_shapes_rec(layer)
         while not shapes.at_end():
             shape_box = shapes.shape().bbox().transformed(shapes.trans())
             if shape_box.width() < limit and shape_box.height() < limit:
-                box += shape_box
+                centre = shape_box.to_dtype(layout.dbu).center()
+                cell = (int((centre.x - die.left) / width), int((centre.y - die.bottom) / height))
+                votes[cell] = votes.get(cell, 0) + 1
             shapes.next()
-    if box.empty():
+    if not votes:
         sys.exit(f"drc_windows: {path} holds no small shape")
-    centre = box.to_dtype(layout.dbu).center()
-    column = int((centre.x - die.left) / (die.width() / columns))
-    row = int((centre.y - die.bottom) / (die.height() / rows))
+    column, row = max(votes, key=votes.get)
     return column, row, columns, rows
 
 
@@ -52,7 +55,7 @@ def windows(folder):
         grid = (columns, rows)
     shared = {window: names for window, names in found.items() if len(names) > 1}
     if shared:
-        sys.exit(f"drc_windows: {folder}: files fall in one window: {shared}")
+        print(f"drc_windows: {folder}: files that fall in one window and are counted once: {shared}")
     return set(found), grid
 
 

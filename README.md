@@ -114,7 +114,8 @@ Open or not done:
 
 - The sign-off DRC draws a fifth of the windows of each die (479 of 2,392 at
   the top, 40 of 200 in the slice). Two draws checked 58 of the slice's 200
-  windows; the windows that neither drew are unchecked.
+  windows and about 718 of the top's; the windows that neither drew are
+  unchecked.
 - The top's timing model gives each input the whole capacitance of its port
   net as pin capacitance, so with the `BUFx4_ASAP7_75t_L` driver of the
   budgets it is pessimistic in setup and optimistic in hold at the request
