@@ -12,6 +12,7 @@ include $(ROOT)/tools/simulation.mk
 include $(ROOT)/flow/slice/slice.mk
 include $(ROOT)/flow/top/top.mk
 include $(ROOT)/flow/handoff.mk
+include $(ROOT)/eco/eco.mk
 -include $(ROOT)/model/model.mk
 
 .PHONY: help ci ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan ci-floorplan-top signoff views
@@ -87,10 +88,10 @@ views: slice-views top-views
 	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF_DIR)/tsd_slice/tsd_slice.spef
 	cp $(SLICE_RESULTS)/scan_chains.txt $(HANDOFF_DIR)/tsd_slice/scan_chains.txt
 	cp $(SLICE_VIEWS_DIR)/tsd_slice.lef $(SLICE_VIEWS_DIR)/tsd_slice_*.lib $(HANDOFF_DIR)/tsd_slice/
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_DIR)/tsd_top/tsd_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF_DIR)/tsd_top/tsd_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_DIR)/tsd_top/tsd_top.spef
-	cp $(TOP_RESULTS)/scan_chains.txt $(HANDOFF_DIR)/tsd_top/scan_chains.txt
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(HANDOFF_DIR)/tsd_top/tsd_top.gds
+	cp $(TOP_FINAL_RESULTS)/6_final.v $(HANDOFF_DIR)/tsd_top/tsd_top.v
+	cp $(TOP_FINAL_RESULTS)/6_final.spef $(HANDOFF_DIR)/tsd_top/tsd_top.spef
+	cp $(TOP_FINAL_RESULTS)/scan_chains.txt $(HANDOFF_DIR)/tsd_top/scan_chains.txt
 	$(MAKE) -f $(ROOT)/Makefile handoff-sdc check-handoff-sdc
 	@$(call must_fail,check-handoff-sdc-damaged,differ by more than 1 ps)
 	$(MAKE) -f $(ROOT)/Makefile check-top-model

@@ -840,3 +840,55 @@ cells in the top and 120 more in the slice. The bench's ``fill_full`` and
 ``inv_only`` runs rose from 1.967 and 1.986 to 2.018 and 1.998 requests per
 cycle. The slice's netlist changes, so both levels are laid out again from
 this RTL.
+
+ECO 1: input buffers at the mesh pins
+-------------------------------------
+
+Release 1.0's top carries its mesh inputs from the notch pins to their first
+cells on long port nets (up to 125 um and 26.6 fF). Its timing model can give
+such a net only as lumped pin capacitance, which a driver at the mesh stop
+then sees without the wire resistance that shields it in the layout: with
+the budgets' ``BUFx4_ASAP7_75t_L`` driver the model was 10.9 ps pessimistic
+in setup and 9.7 ps optimistic in hold at SS on 17 inputs, over the 7.2 ps
+tolerance (run record top-11-model). ECO 1 puts a buffer at the pin of each
+long input, so that the port net is a few microns long and the long wire
+lies behind the buffer, inside the model's arcs.
+
+The RTL, the constraints and the layout scripts of release 1.0 stay as they
+are, and ``make`` rebuilds release 1.0's routed database unchanged
+(``make eco-start`` compares its DEF with release 1.0's). The ECO is a stage
+of its own on that database (``eco/eco1.tcl``, ``make eco1``), in the flow
+variant ``eco1``.
+
+The rule, from release 1.0's routed port nets and its driven model
+comparison (run record top-14-eco1):
+
+* The model's error at a port follows the length of its port net more
+  closely than its capacitance. Of the 295 mesh inputs, every one with
+  80 um of wire or more had up to 10.9 ps of error, those from 70 to 80 um
+  up to 7.1 ps, and those under 70 um up to 4.3 ps.
+* Every mesh input whose routed port net has 70 um of wire or more gets a
+  buffer: 126 ports on release 1.0's layout, all on the notch's inner
+  vertical edge. Those left out stay within 4.3 ps, under two thirds of the
+  tolerance, so that a mesh-stop driver somewhat weaker than the budgets'
+  still fits.
+* The buffer is ``BUFx4_ASAP7_75t_L``, the budgets' own driver cell, in the
+  top's LVT. It drives the old port net's load, up to 26.6 fF and one
+  input buffer, within the slew limits (sign-off ``electrical``), and its
+  input adds 0.53 fF to the new port net.
+* Each buffer stands in the row nearest its pin, on the sites nearest the
+  core's edge, within 10 um of it, that hold only filler and decap cells.
+  Those cells are taken out, and the gaps refilled afterwards. No other
+  cell moves.
+* The port keeps its net, pin and name; the loads move to the buffer's
+  output net (``eco1_in_net*``). Both nets are routed again with the global
+  router's incremental mode and the detailed router, and every other wire
+  stays as routed. The final report, parasitics, fill and the GDS with the
+  partitions merged follow as in the release flow.
+
+Sign-off judges the ECO with ``signoff/tsd_top_eco1.toml``, which includes
+the locked limits of ``tsd_top`` and freezes ports, pins, pin order,
+outline, clock tree, logic and placement against the start. Its goals are
+the ECO's targets: at most 126 cells added, and setup and hold slack no
+worse than release 1.0's less the 2% of a period that the record check
+allows.

@@ -12,7 +12,7 @@ TOP_MODEL_DIR ?= $(HANDOFF_ROOT)/build/top-model
 TOP_MODEL_VIEWS ?= $(HANDOFF_DIR)/tsd_top
 TOP_MODEL_CORNERS ?= slow fast
 TOP_MODEL_TOLERANCE ?= 7.2
-TOP_MODEL_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_FINAL=$(TOP_RESULTS) TOP_SLICE_VIEWS=$(TOP_VIEWS_DIR) \
+TOP_MODEL_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_FINAL=$(TOP_FINAL_RESULTS) TOP_SLICE_VIEWS=$(TOP_VIEWS_DIR) \
   TOP_MODEL_LEF=$(TOP_MODEL_VIEWS)/tsd_top.lef
 
 # $(call top_model_compare,OUTPUT_DIR,MODEL_DIR,CORNERS,SDC)
@@ -94,7 +94,7 @@ HANDOFF_SDC_CORNERS = slow fast
 HANDOFF_SDC_FILES = $(foreach level,tsd_top tsd_slice,$(foreach mode,$(HANDOFF_SDC_MODES),\
   $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_$(mode)_$(corner).sdc)))
 HANDOFF_SDC_SESSION = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 HANDOFF_SLICE_VIEWS=$(TOP_VIEWS_DIR)
-handoff_results = $(if $(filter tsd_top,$(1)),$(TOP_RESULTS),$(SLICE_RESULTS))
+handoff_results = $(if $(filter tsd_top,$(1)),$(TOP_FINAL_RESULTS),$(SLICE_RESULTS))
 
 .PHONY: handoff-sdc check-handoff-sdc check-handoff-sdc-case check-handoff-sdc-damaged
 
@@ -114,8 +114,8 @@ endef
 
 HANDOFF_SDC_SCRIPTS = $(HANDOFF_ROOT)/scripts/handoff_sdc.tcl $(HANDOFF_ROOT)/scripts/routed_timing.tcl
 
-$(HANDOFF_DIR)/tsd_top/tsd_top_%.sdc: $(HANDOFF_ROOT)/constraints/tsd_top.sdc $(TOP_RESULTS)/6_final.odb \
-  $(TOP_RESULTS)/6_final.spef $(HANDOFF_SDC_SCRIPTS)
+$(HANDOFF_DIR)/tsd_top/tsd_top_%.sdc: $(HANDOFF_ROOT)/constraints/tsd_top.sdc $(TOP_FINAL_RESULTS)/6_final.odb \
+  $(TOP_FINAL_RESULTS)/6_final.spef $(HANDOFF_SDC_SCRIPTS)
 	$(call handoff_sdc,tsd_top,$*,$@)
 
 $(HANDOFF_DIR)/tsd_slice/tsd_slice_%.sdc: $(HANDOFF_ROOT)/constraints/tsd_slice.sdc $(SLICE_RESULTS)/6_final.odb \

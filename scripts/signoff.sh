@@ -63,12 +63,17 @@ build slice_layout make slice-final SLICE_THREADS="$threads"
 build slice_views make slice-views SLICE_THREADS="$threads"
 
 # TOP
+# The top's release database is ECO 1's, which the top's flat timing, scan
+# simulation, targets and sign-off run read (signoff/tsd_top_eco1.toml).
 # The slice's checks run beside the top's layout. The top's sign-off run
 # reads the slice's report (check levels), so it waits for them, and the
 # targets script reads both reports for the drop of both levels.
 group slice slice_checks
 slice_group=$!
 build top_layout make top-final TOP_THREADS="$threads"
+# ECO 1 on the routed top. Its start must be release 1.0's database unchanged.
+build top_eco_start make eco-start
+build top_eco make eco1 TOP_THREADS="$threads"
 group top top_checks
 top_group=$!
 collect "$slice_group" slice

@@ -22,11 +22,19 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # The flow is told that its own synthesis results are up to date, so each call starts from the netlist
 # made here. A new netlist removes the flow's first database, which the flow then rebuilds from it.
-TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) \
+# $(call top_flow,VARIANT) is the flow on one variant's results: base is the layout from the netlist,
+# eco1 the ECO on it (eco/eco.mk).
+top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(1) \
   NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
   TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_SLOW_LIB=$(TOP_SLICE_SLOW_LIB) TOP_SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+TOP_FLOW = $(call top_flow,$(TOP_VARIANT))
+
+# The released top is the ECO's database: the hand-off, flat timing, targets and the scan simulation
+# read it. TOP_FINAL_VARIANT=base reads release 1.0's database instead.
+TOP_FINAL_VARIANT ?= eco1
+TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/tsd_top/$(TOP_FINAL_VARIANT)
 
 .PHONY: top-synth top-floorplan top-place top-ci-early top-timing top-congestion top-ir top-floorplan-image top-placed-image \
   top-cts top-grt top-route top-final top-flat-timing top-targets top-routed-image top-views top-signoff
@@ -148,7 +156,7 @@ top-ir:
 # Both levels' routed netlists and parasitics, each corner in a session of its own. The logs and
 # reports go to the hand-off.
 TOP_FLAT_DIR ?= $(TOP_ROOT)/build/handoff/flat_timing
-TOP_FLAT = TOP_FLAT_DIR=$(TOP_FLAT_DIR) TOP_FINAL=$(TOP_RESULTS) SLICE_FINAL=$(TOP_SLICE_RESULTS) \
+TOP_FLAT = TOP_FLAT_DIR=$(TOP_FLAT_DIR) TOP_FINAL=$(TOP_FINAL_RESULTS) SLICE_FINAL=$(TOP_SLICE_RESULTS) \
   TOP_SLICE_SDC=$(TOP_ROOT)/constraints/tsd_slice.sdc TOP_SDC=$(TOP_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
 top-flat-timing:
@@ -162,9 +170,10 @@ top-flat-timing:
 # TARGETS
 # Skew and insertion through both levels, with the slice's own tree from its own layout, Vt share,
 # utilization, routing layers and the drop of both levels from their sign-off runs.
-TOP_SIGNOFF_REPORT ?= $(TOP_ROOT)/build/signoff/tsd_top/report.json
+TOP_SIGNOFF_NAME ?= tsd_top_eco1
+TOP_SIGNOFF_REPORT ?= $(TOP_ROOT)/build/signoff/$(TOP_SIGNOFF_NAME)/report.json
 SLICE_SIGNOFF_REPORT ?= $(TOP_ROOT)/build/signoff/tsd_slice/report.json
-TOP_TARGETS = TOP_TARGETS_DIR=$(TOP_WORK)/targets TOP_FINAL=$(TOP_RESULTS) SLICE_FINAL=$(TOP_SLICE_RESULTS) \
+TOP_TARGETS = TOP_TARGETS_DIR=$(TOP_WORK)/targets TOP_FINAL=$(TOP_FINAL_RESULTS) SLICE_FINAL=$(TOP_SLICE_RESULTS) \
   TOP_SLICE_SDC=$(TOP_ROOT)/constraints/tsd_slice.sdc TOP_SDC=$(TOP_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   TOP_SLICE_VIEWS=$(TOP_VIEWS_DIR) TOP_SIGNOFF_REPORT=$(TOP_SIGNOFF_REPORT) SLICE_SIGNOFF_REPORT=$(SLICE_SIGNOFF_REPORT)
 
@@ -178,21 +187,23 @@ top-targets:
 	done; done; exit $$status
 
 top-routed-image:
-	TOP_IMAGE_DEF=$(TOP_RESULTS)/6_final.def TOP_IMAGE_POWER=routed TOP_IMAGE=$(TOP_WORK)/top_routed.png $(TOP_IMAGE)
+	TOP_IMAGE_DEF=$(TOP_FINAL_RESULTS)/6_final.def TOP_IMAGE_POWER=routed TOP_IMAGE=$(TOP_WORK)/top_routed.png $(TOP_IMAGE)
 
 # HAND-OFF VIEWS
 # The abstract and a timing model a corner, from the routed database.
 TOP_HANDOFF_DIR ?= $(TOP_ROOT)/build/handoff/tsd_top
 
-top-views: $(TOP_RESULTS)/6_final.odb
+top-views: $(TOP_FINAL_RESULTS)/6_final.odb
 	for corner in slow fast typ; do \
 	  STAGE=6_final VIEW_CORNER=$$corner VIEWS_DIR=$(TOP_HANDOFF_DIR) \
-	    $(TOP_FLOW) run RUN_SCRIPT=$(TOP_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$corner > /dev/null || exit 1; \
+	    $(call top_flow,$(TOP_FINAL_VARIANT)) run RUN_SCRIPT=$(TOP_DIR)/views.tcl RUN_LOG_NAME_STEM=views_$$corner > /dev/null || exit 1; \
 	done
 
 # SIGN-OFF
+# The released top, ECO 1 (signoff/tsd_top_eco1.toml). TOP_SIGNOFF_NAME=tsd_top signs off release 1.0's
+# database, the ECO's start.
 TOP_SIGNOFF_ARGS ?=
 
 top-signoff:
-	cd $(TOP_ROOT) && $(SIGNOFF) run signoff/tsd_top.toml -j $(TOP_THREADS) --out $(TOP_ROOT)/build/signoff/tsd_top \
-	  $(TOP_SIGNOFF_ARGS)
+	cd $(TOP_ROOT) && $(SIGNOFF) run signoff/$(TOP_SIGNOFF_NAME).toml -j $(TOP_THREADS) \
+	  --out $(TOP_ROOT)/build/signoff/$(TOP_SIGNOFF_NAME) $(TOP_SIGNOFF_ARGS)
