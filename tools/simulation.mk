@@ -40,7 +40,7 @@ scan-shift-slice: $(SIM_ROOT)/build/scan/cells.v
 
 .PHONY: scan-shift-top
 
-# Shift through all 73 chains of the top's final netlist, with the slice's
+# Shift through all 73 chains of the released top netlist (ECO 1), with the slice's
 # final netlist in each partition. The lengths come from both chain listings.
 # Each chain's parity comes from its trace through the netlists, since the
 # repair can leave pairs of inverters on a scan path.
@@ -48,10 +48,10 @@ SCAN_TOP_THREADS ?= 2
 
 scan-shift-top: $(SIM_ROOT)/build/scan/cells.v
 	cd $(SIM_ROOT) && awk -v table=build/scan/top_chains.txt -f scripts/scan_chain_trace.awk \
-	  $(SLICE_RESULTS)/scan_chains.txt $(TOP_RESULTS)/scan_chains.txt $(SLICE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v \
+	  $(SLICE_RESULTS)/scan_chains.txt $(TOP_FINAL_RESULTS)/scan_chains.txt $(SLICE_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.v \
 	  > build/scan/top_chains.f
 	cd $(SIM_ROOT) && $(SIM_EXE) sim --threads $(SCAN_TOP_THREADS) --build-threads $(SCAN_TOP_THREADS) -D SCAN_TOP build/scan/cells.v tests/models/ICGx1_ASAP7_75t_L.v \
-	  rtl/model/fakeram_256x64.v $(SLICE_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v tb/tsd_scan_shift_tb.sv \
+	  rtl/model/fakeram_256x64.v $(SLICE_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.v tb/tsd_scan_shift_tb.sv \
 	  --top tsd_scan_shift_tb -f build/scan/top_chains.f > build/scan/top.log 2>&1; \
 	  status=$$?; grep '^SCAN' build/scan/top.log | tail -3; \
 	  test $$status = 0 && grep -q '^SCAN PASS' build/scan/top.log
