@@ -293,7 +293,9 @@ Hand-off views
 
 ``make views`` writes the views of both levels from their routed databases
 into ``build/handoff``, a folder a level, with a ``MANIFEST`` of their
-checksums.
+checksums. The top's come from ECO 1's database (release 1.1); its pins,
+outline and abstract are release 1.0's, and its Liberty, netlist, SPEF, SDC
+and GDS are new.
 
 .. list-table::
    :header-rows: 1
@@ -371,15 +373,16 @@ The views are checked as they are written:
 Each of these checks is also run on a damaged copy of its input, where it
 must fail.
 
-The top's model gives each input the whole capacitance of its port net as
-pin capacitance, so a driver at the mesh stop sees it as one lumped load.
-With the ``BUFx4_ASAP7_75t_L`` driver of the budgets, the model is
-pessimistic in setup and optimistic in hold at the request and
-acknowledgment inputs, by up to 10.9 ps and 9.7 ps at SS and 6.9 ps and
-6.2 ps at FF (``make check-top-model-driven``, which fails). Until input
-buffers stand at the notch pins, the mesh stop must keep 10 ps of extra hold
-margin at those inputs against the model, or time them against the routed
-netlist and SPEF.
+The top's model gives each input the capacitance of its port net as pin
+capacitance, a lumped load to a driver at the mesh stop. In release 1.0 the
+long port nets made the model up to 10.9 ps pessimistic in setup and 9.7 ps
+optimistic in hold at SS with the budgets' ``BUFx4_ASAP7_75t_L`` driver.
+ECO 1 (plan, section ECO 1) put a buffer at the pin of each mesh input with
+70 um or more of port wire, 126 in all, and with that driver on every input
+the model now agrees with the routed top within 4.3 ps at SS and 3.7 ps at
+FF (``make check-top-model-driven``, run record top-14-eco1), within the
+7.2 ps tolerance. No extra hold margin is needed at the mesh inputs beyond
+what the budgets give.
 
 Rebuilding the views
 --------------------

@@ -37,6 +37,15 @@ equivalence_rejects_bad_netlist() {
   grep 'NOT-EQUIVALENT' build/equivalence/damaged/equivalence.log
 }
 
+# Every sign-off configuration, ECO 1's too, must be readable.
+validate_configurations() {
+  local file
+  for file in signoff/*.toml; do
+    signoff validate "$file" || return 1
+  done
+}
+
+step configurations validate_configurations
 step function make ci-function
 step slice_flow make ci-slice-flow
 step equivalence make ci-equivalence

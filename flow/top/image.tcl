@@ -24,4 +24,8 @@ if { $::env(TOP_IMAGE_POWER) eq "routed" } {
     lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false} -resolution 0.1
   }
 }
+# A window in microns, x0 y0 x1 y1, where TOP_IMAGE_AREA gives one.
+if { [info exists ::env(TOP_IMAGE_AREA)] && $::env(TOP_IMAGE_AREA) ne "" } {
+  lappend options -area $::env(TOP_IMAGE_AREA)
+}
 save_image {*}$options $::env(TOP_IMAGE)

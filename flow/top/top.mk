@@ -37,7 +37,7 @@ TOP_FINAL_VARIANT ?= eco1
 TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/tsd_top/$(TOP_FINAL_VARIANT)
 
 .PHONY: top-synth top-floorplan top-place top-ci-early top-timing top-congestion top-ir top-floorplan-image top-placed-image \
-  top-cts top-grt top-route top-final top-flat-timing top-targets top-routed-image top-views top-signoff
+  top-cts top-grt top-route top-final top-flat-timing top-targets top-routed-image top-eco-image top-views top-signoff
 
 # SYNTHESIS
 # The partitions stay tsd_slice instances, timed by their slow view.
@@ -188,6 +188,12 @@ top-targets:
 
 top-routed-image:
 	TOP_IMAGE_DEF=$(TOP_FINAL_RESULTS)/6_final.def TOP_IMAGE_POWER=routed TOP_IMAGE=$(TOP_WORK)/top_routed.png $(TOP_IMAGE)
+
+# ECO 1 at the notch: the rows beside the mesh pins with their buffers and wires, fillers and supplies
+# left out.
+top-eco-image:
+	TOP_IMAGE_DEF=$(TOP_FINAL_RESULTS)/6_final.def TOP_IMAGE_POWER=routed TOP_IMAGE_AREA="296 0 324 32" \
+	  TOP_IMAGE=$(TOP_WORK)/top_eco1_notch.png $(TOP_IMAGE)
 
 # HAND-OFF VIEWS
 # The abstract and a timing model a corner, from the routed database.
