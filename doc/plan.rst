@@ -863,8 +863,8 @@ variant ``eco1``.
 The rule, from release 1.0's routed port nets and its driven model
 comparison (run record top-14-eco1):
 
-* The model's error at a port follows the length of its port net more
-  closely than its capacitance. Of the 295 mesh inputs, every one with
+* The model's error at a port follows the length of its port net a little
+  more closely than its capacitance. Of the 295 mesh inputs, those with
   80 um of wire or more had up to 10.9 ps of error, those from 70 to 80 um
   up to 7.1 ps, and those under 70 um up to 4.3 ps.
 * Every mesh input whose routed port net has 70 um of wire or more gets a
