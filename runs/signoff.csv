@@ -46,3 +46,30 @@ tsd_top,setup_slack_ns,0.128578
 tsd_top,synth_cells,41220
 tsd_top,timed_endpoints,44502
 tsd_top,wire_length_um,778476
+tsd_top_eco1,bench_cycles,6228
+tsd_top_eco1,bench_fill_full_requests_per_cycle,2.018
+tsd_top_eco1,bench_fill_latency_cycles,8
+tsd_top_eco1,bench_inv_latency_cycles,9
+tsd_top_eco1,bench_inv_only_requests_per_cycle,1.998
+tsd_top_eco1,bench_pending_entries,24
+tsd_top_eco1,bench_pending_used_max,15
+tsd_top_eco1,bench_requests_per_cycle,2
+tsd_top_eco1,bench_slice_rate_fill_free,0.5
+tsd_top_eco1,bench_slice_rate_fill_hit,0.5
+tsd_top_eco1,bench_slice_rate_fill_victim,0.5
+tsd_top_eco1,bench_slice_rate_hint,0.5
+tsd_top_eco1,bench_slice_rate_inv_hit,0.5
+tsd_top_eco1,bench_slice_rate_inv_miss,0.5
+tsd_top_eco1,cell_area_um2,7672.77
+tsd_top_eco1,core_area_um2,230159
+tsd_top_eco1,die_area_um2,232241
+tsd_top_eco1,excepted_endpoints,440
+tsd_top_eco1,exceptions,8
+tsd_top_eco1,hold_slack_ns,0.008454
+tsd_top_eco1,max_delays_ns,7.926
+tsd_top_eco1,period_ns,1.176
+tsd_top_eco1,power_mw,393.368
+tsd_top_eco1,setup_slack_ns,0.128578
+tsd_top_eco1,synth_cells,41220
+tsd_top_eco1,timed_endpoints,44502
+tsd_top_eco1,wire_length_um,778600
