@@ -14,8 +14,9 @@ ECO_SETTINGS = ECO_BUFFER=BUFx4_ASAP7_75t_L ECO_MIN_PORT_WIRE_UM=70 ECO_SLOT_REA
   ECO_REPORT_DIR=$(ECO_REPORTS)
 ECO_FLOW = $(call top_flow,eco1) NUM_CORES=$(ECO_THREADS)
 ECO_RELEASE_DEF_SHA256 = $(ECO_DIR)/release-1.0-def.sha256
+ECO1_RELEASE_DEF_SHA256 = $(ECO_DIR)/release-1.1-def.sha256
 
-.PHONY: eco1 eco-start eco-start-damaged eco-force
+.PHONY: eco1 eco-start eco-start-damaged eco-force eco1-release
 
 eco1: $(ECO_RESULTS)/6_final.gds
 
@@ -30,6 +31,10 @@ eco-start-damaged: $(ECO_START_RESULTS)/6_final.def
 	sed '0,/ + PLACED ( \([0-9]*\) /s// + PLACED ( \1054 /' $< > $(TOP_WORK)/eco-start-damaged/6_final.def
 	! cmp -s $< $(TOP_WORK)/eco-start-damaged/6_final.def
 	cd $(TOP_WORK)/eco-start-damaged && sha256sum --check $(ECO_RELEASE_DEF_SHA256)
+
+# The ECO's routed DEF must equal release 1.1's byte for byte.
+eco1-release: $(ECO_RESULTS)/6_final.def
+	cd $(ECO_RESULTS) && sha256sum --check $(ECO1_RELEASE_DEF_SHA256)
 
 $(ECO_START_RESULTS)/6_final.def $(ECO_START_RESULTS)/6_final.odb: | $(TOP_NETLIST)
 	$(MAKE) -f $(ECO_ROOT)/Makefile top-final

@@ -1,7 +1,7 @@
 # ECO 1 of tsd_top: input buffers at the mesh pins (plan, section ECO 1).
 # The limits are the locked ones of tsd_top, and the rest of the
 # configuration is the one that release 1.0's layout was signed off with.
-include = ["signoff/tsd_top.limits.toml", "signoff/tsd_top_common.toml"]
+include = ["signoff/tsd_top.limits.toml", "signoff/tsd_top_common.toml", "signoff/tsd_top_power.toml"]
 design = "design.json"
 patience = 4
 
@@ -19,9 +19,10 @@ start = "build/flow-top/results/asap7/tsd_top/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
 
 # The ECO's own targets (plan, section ECO 1): one buffer a mesh input with
-# 70 um or more of port wire, 126 on release 1.0's layout, and slack no worse
-# than release 1.0's (setup 128.578 ps, hold 7.184 ps) less the 2% of the
-# 1176 ps period that the record check allows (23.52 ps).
+# 70 um or more of port wire, 126 on release 1.0's layout, setup slack no
+# worse than release 1.0's (128.578 ps) less the 2% of the 1176 ps period that
+# the record check allows (23.52 ps), and hold slack of at least 7.2 ps, the
+# tolerance of the top's timing model check (release 1.1 measured 8.454 ps).
 [[goal]]
 figure = "cells_added"
 max = 126
@@ -32,4 +33,4 @@ min = 0.105058
 
 [[goal]]
 figure = "hold_slack_ns"
-min = -0.016336
+min = 0.0072

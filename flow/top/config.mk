@@ -30,11 +30,27 @@ export SDC_FILE = $(TOP_ROOT)/constraints/tsd_top.sdc
 # SDC again under this name.
 export TOP_SDC = $(TOP_ROOT)/constraints/tsd_top.sdc
 
+# OUTLINES
+# Two outlines share these scripts and differ only in the spine between the columns (plan, sections
+# Floorplan and Spine). Release 1.0's and 1.1's outline (flow variants base and eco1) has a 129.6 um spine.
+# The derivative compact (flow variants compact*) has the spine that TOP_COMPACT_SPINE gives, set in
+# flow/top/top.mk. Everything else is derived from the spine width: here the outline, and in the scripts
+# every position, by query of the database.
+TOP_COMPACT := $(filter compact%,$(FLOW_VARIANT))
+export TOP_OUTLINE = $(if $(TOP_COMPACT),compact,release)
+export TOP_SPINE_WIDTH := $(if $(TOP_COMPACT),$(TOP_COMPACT_SPINE),129.6)
+
 # FLOORPLAN
-# An L of 513.216 by 452.52 um. The notch at the lower right, 191.808 by 30.24 um, belongs to the mesh stop.
+# An L, 452.52 um tall: a column of partitions 190.08 um wide, 1.728 um from each side of the die, the
+# spine between them. The notch at the lower right, 191.808 by 30.24 um, belongs to the mesh stop; its
+# inner corner stands at x = 1.728 + 190.08 + spine. At a spine of 129.6 um the die is 513.216 um wide.
 # The core keeps 1.08 um (four rows) from every edge of the die.
-export DIE_AREA = 0 0 0 452.52 513.216 452.52 513.216 30.24 321.408 30.24 321.408 0
-export CORE_AREA = 1.08 1.08 1.08 451.44 512.136 451.44 512.136 31.32 320.328 31.32 320.328 1.08
+TOP_NOTCH_X := $(shell awk 'BEGIN { printf "%.3f", 1.728 + 190.08 + $(TOP_SPINE_WIDTH) }')
+TOP_DIE_X := $(shell awk 'BEGIN { printf "%.3f", 1.728 + 190.08 + $(TOP_SPINE_WIDTH) + 191.808 }')
+TOP_CORE_NOTCH_X := $(shell awk 'BEGIN { printf "%.3f", 1.728 + 190.08 + $(TOP_SPINE_WIDTH) - 1.08 }')
+TOP_CORE_X := $(shell awk 'BEGIN { printf "%.3f", 1.728 + 190.08 + $(TOP_SPINE_WIDTH) + 191.808 - 1.08 }')
+export DIE_AREA = 0 0 0 452.52 $(TOP_DIE_X) 452.52 $(TOP_DIE_X) 30.24 $(TOP_NOTCH_X) 30.24 $(TOP_NOTCH_X) 0
+export CORE_AREA = 1.08 1.08 1.08 451.44 $(TOP_CORE_X) 451.44 $(TOP_CORE_X) 31.32 $(TOP_CORE_NOTCH_X) 31.32 $(TOP_CORE_NOTCH_X) 1.08
 export FOOTPRINT_TCL = $(TOP_HOOKS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_HOOKS)/partitions.tcl
 # Rows stop 1.08 um from a partition's spine edge, which leaves its pins free to reach, and 2.7 um above
@@ -45,6 +61,9 @@ export MACRO_ROWS_HALO_Y = 2.7
 # turn. Legalization can still place a cell at the rows' end, 1.08 um from the spine edge.
 export MACRO_PLACE_HALO = 2.16 2.16
 export PDN_TCL = $(TOP_HOOKS)/pdn.tcl
+# Where the M7 pairs count from (flow/top/pdn.tcl): release 1.1's database keeps the core's edge, the
+# compact outline counts from the column centre lines.
+export TOP_PDN_M7_ANCHOR = $(if $(TOP_COMPACT),columns,core)
 
 # SCAN
 # Flops become scan flops once the floorplan stands, and are stitched by
@@ -58,9 +77,17 @@ export TOP_SLICE_SCAN_CHAINS ?= $(TOP_ROOT)/build/flow-slice/results/asap7/tsd_s
 export SCAN_CHAIN_MAX = 1000
 
 # PLACEMENT
+# On the compact outline every mesh input with a load gets the budgets' driver cell at its pin before the
+# first repair (flow/top/mesh_input_buffers.tcl). Release 1.1 has them from ECO 1 instead (eco/).
+ifneq ($(TOP_COMPACT),)
+export PRE_RESIZE_TCL = $(TOP_HOOKS)/mesh_input_buffers.tcl
+export TOP_MESH_INPUT_BUFFER = BUFx4_ASAP7_75t_L
+export TOP_MESH_LANE_WIDTH = $(TOP_COMPACT_LANE)
+endif
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PLACE_DENSITY = 0.50
+# The compact spine's hub is placed at the density that TOP_COMPACT_DENSITY gives (flow/top/top.mk).
+export PLACE_DENSITY = $(if $(TOP_COMPACT),$(TOP_COMPACT_DENSITY),0.50)
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

@@ -58,3 +58,20 @@ foreach inst $slices {
     place_macro -macro_name [$inst getName] -location [list $notch_x $y] -orientation MY
   }
 }
+
+# MESH LANES
+# On the compact outline the mesh wires run down the spine's right edge from the hub to the notch, beside
+# the hub's own cells. A strip TOP_MESH_LANE_WIDTH um wide along that edge, from the foot up to the
+# middle of the die, is kept free of cells, so the wires get vertical tracks that no local net takes.
+if { [info exists ::env(TOP_MESH_LANE_WIDTH)] && $::env(TOP_MESH_LANE_WIDTH) > 0 } {
+  set lane_width $::env(TOP_MESH_LANE_WIDTH)
+  if { abs($lane_width / $grid - round($lane_width / $grid)) > 1e-6 } {
+    utl::error FLW 609 "The mesh lane of $lane_width um is off the $grid um grid."
+  }
+  set lane [list [expr { $notch_x - $lane_width }] $foot_height $notch_x [expr { $die_top / 2 }]]
+  # The taps already stand in these rows, so the blockage is a soft one: the placers keep out of it,
+  # and the fixed taps may stay.
+  set blockage [odb::dbBlockage_create $block {*}[lmap value $lane { ord::microns_to_dbu $value }]]
+  $blockage setSoft
+  utl::info FLW 610 [format "Mesh lane: no cells from (%.3f, %.3f) to (%.3f, %.3f) um." {*}$lane]
+}

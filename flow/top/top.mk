@@ -14,7 +14,16 @@ TOP_SLICE_RESULTS ?= $(TOP_ROOT)/build/flow-slice/results/asap7/tsd_slice/base
 TOP_SLICE_LEF ?= $(TOP_VIEWS_DIR)/tsd_slice.lef
 TOP_SLICE_SLOW_LIB ?= $(TOP_VIEWS_DIR)/tsd_slice_slow.lib
 TOP_SLICE_FAST_LIB ?= $(TOP_VIEWS_DIR)/tsd_slice_fast.lib
-TOP_SYNTH_DIR = $(TOP_WORK)/synth/$(TOP_VARIANT)
+# The compact outline's spine (plan, section Spine), on the 0.192 um grid. Flow variants compact* take
+# it; base and eco1 keep release 1.1's 129.6 um (flow/top/config.mk).
+TOP_COMPACT_SPINE ?= 90.24
+# Width of the cell-free lane for the mesh wires along the compact spine's right edge (flow/top/partitions.tcl).
+TOP_COMPACT_LANE ?= 10.368
+TOP_COMPACT_DENSITY ?= 0.50
+# Synthesis is the same for every variant: base's netlist, which the other layouts copy.
+TOP_SYNTH_DIR = $(TOP_WORK)/synth/base
+TOP_BASE_RESULTS = $(TOP_WORK)/results/asap7/tsd_top/base
+TOP_SYNTH_NETLIST = $(TOP_BASE_RESULTS)/1_synth.v
 TOP_RESULTS = $(TOP_WORK)/results/asap7/tsd_top/$(TOP_VARIANT)
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/tsd_top/$(TOP_VARIANT)
 TOP_NETLIST = $(TOP_RESULTS)/1_synth.v
@@ -27,6 +36,8 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(1) \
   NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
+  TOP_COMPACT_SPINE=$(TOP_COMPACT_SPINE) TOP_COMPACT_LANE=$(TOP_COMPACT_LANE) \
+  TOP_COMPACT_DENSITY=$(TOP_COMPACT_DENSITY) \
   TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_SLOW_LIB=$(TOP_SLICE_SLOW_LIB) TOP_SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_FLOW = $(call top_flow,$(TOP_VARIANT))
@@ -36,12 +47,17 @@ TOP_FLOW = $(call top_flow,$(TOP_VARIANT))
 TOP_FINAL_VARIANT ?= eco1
 TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/tsd_top/$(TOP_FINAL_VARIANT)
 
+# What depends on the outline is kept apart for each: TOP_FINAL_VARIANT=compact names the compact top's
+# hand-off folder, flat timing, targets and sign-off configuration.
+TOP_FINAL_COMPACT = $(filter compact%,$(TOP_FINAL_VARIANT))
+TOP_OUTLINE_SUFFIX = $(if $(TOP_FINAL_COMPACT),_compact)
+
 .PHONY: top-synth top-floorplan top-place top-ci-early top-timing top-congestion top-ir top-floorplan-image top-placed-image \
   top-cts top-grt top-route top-final top-flat-timing top-targets top-routed-image top-eco-image top-views top-signoff
 
 # SYNTHESIS
 # The partitions stay tsd_slice instances, timed by their slow view.
-top-synth: $(TOP_NETLIST)
+top-synth: $(TOP_SYNTH_NETLIST)
 
 TOP_SOURCES = $(foreach file,$(shell grep -hv '^ *[#/]' $(TOP_SLICE_FILE_LIST) $(TOP_FILE_LIST) 2>/dev/null),\
   $(if $(filter /%,$(file)),$(file),$(TOP_ROOT)/$(file)))
@@ -57,7 +73,7 @@ $(TOP_SYNTH_DIR)/inputs: top-force | $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB)
 .PHONY: top-force
 top-force:
 
-$(TOP_NETLIST): $(TOP_SYNTH_DIR)/inputs
+$(TOP_SYNTH_NETLIST): $(TOP_SYNTH_DIR)/inputs
 	mkdir -p $(TOP_SYNTH_DIR)
 	cd $(TOP_ROOT) && $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl -top tsd_top -f $(TOP_SLICE_FILE_LIST) -f $(TOP_FILE_LIST) \
 	  -blackbox tsd_slice -sdc $(TOP_SDC) -o $(TOP_SYNTH_DIR)/tsd_top.v -reports $(TOP_SYNTH_DIR) \
@@ -65,11 +81,23 @@ $(TOP_NETLIST): $(TOP_SYNTH_DIR)/inputs
 	  -dont_use "$(TOP_DONT_USE)" -threads $(TOP_THREADS) > $(TOP_SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(TOP_SYNTH_DIR)/synth.log; exit 1; }
 	cat $(TOP_SYNTH_DIR)/cell_counts.txt
-	mkdir -p $(TOP_RESULTS)
-	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
-	cp $(TOP_SYNTH_DIR)/tsd_top.v $(TOP_RESULTS)/1_2_yosys.v
+	mkdir -p $(TOP_BASE_RESULTS)
+	cp $(TOP_SDC) $(TOP_BASE_RESULTS)/1_2_yosys.sdc
+	cp $(TOP_SYNTH_DIR)/tsd_top.v $(TOP_BASE_RESULTS)/1_2_yosys.v
 	cp $(TOP_SYNTH_DIR)/tsd_top.v $@
-	rm -f $(TOP_RESULTS)/1_synth.odb
+	rm -f $(TOP_BASE_RESULTS)/1_synth.odb
+
+# Another variant's layout starts from a copy of the netlist, taken again only when its content changes,
+# so that the copy's date stays as it was otherwise.
+ifneq ($(TOP_NETLIST),$(TOP_SYNTH_NETLIST))
+.PHONY: top-netlist-copy
+top-netlist-copy: $(TOP_SYNTH_NETLIST)
+	mkdir -p $(dir $(TOP_NETLIST))
+	if ! cmp -s $< $(TOP_NETLIST); then \
+	  cp $(TOP_BASE_RESULTS)/1_2_yosys.sdc $(TOP_BASE_RESULTS)/1_2_yosys.v $(dir $(TOP_NETLIST)) \
+	  && cp $< $(TOP_NETLIST) && rm -f $(dir $(TOP_NETLIST))1_synth.odb; fi
+$(TOP_NETLIST): top-netlist-copy
+endif
 
 # FLOORPLAN AND PLACEMENT
 # The router's database is read by itself alone, so each stage is also written as DEF for pictures and
@@ -101,7 +129,7 @@ TOP_SLICE_TREE = $(foreach corner,slow fast,$(TOP_WORK)/targets/slice_tree_$(cor
 
 $(TOP_SLICE_TREE): $(TOP_WORK)/targets/slice_tree_%.txt: $(TOP_SLICE_RESULTS)/6_final.odb $(TOP_SLICE_RESULTS)/6_final.spef
 	mkdir -p $(@D)
-	$(TOP_TARGETS) TOP_TARGETS_STEP=slice TOP_TARGETS_CORNER=$* $(OPENROAD_EXE) -exit -no_init -threads $(TOP_THREADS) \
+	$(TOP_TARGETS) TOP_TARGETS_DIR=$(@D) TOP_TARGETS_STEP=slice TOP_TARGETS_CORNER=$* $(OPENROAD_EXE) -exit -no_init -threads $(TOP_THREADS) \
 	  $(TOP_ROOT)/scripts/top_targets.tcl > $(@D)/slice_$*.log 2>&1 || { tail -5 $(@D)/slice_$*.log; exit 1; }
 
 top-cts: $(TOP_NETLIST) $(TOP_SLICE_TREE)
@@ -142,7 +170,7 @@ top-congestion:
 	STAGE=$(TOP_CONGESTION_STAGE) REPORT_DIR=$(TOP_REPORTS)/$(TOP_CONGESTION_STAGE) $(TOP_FLOW) run \
 	  RUN_SCRIPT=$(TOP_DIR)/congestion.tcl RUN_LOG_NAME_STEM=congestion_$(TOP_CONGESTION_STAGE)
 	python3 $(TOP_DIR)/congestion_map.py $(TOP_REPORTS)/$(TOP_CONGESTION_STAGE)/congestion_map.csv \
-	  $(TOP_WORK)/top_congestion_$(TOP_CONGESTION_STAGE).png
+	  $(TOP_WORK)/top_congestion$(if $(filter-out base,$(TOP_VARIANT)),_$(TOP_VARIANT))_$(TOP_CONGESTION_STAGE).png
 
 # STATIC DROP
 # An estimate on the placed design, with the bumps of the power document as sources.
@@ -152,10 +180,54 @@ top-ir:
 	STAGE=$(TOP_IR_STAGE) REPORT_DIR=$(TOP_REPORTS)/$(TOP_IR_STAGE) $(TOP_FLOW) run RUN_SCRIPT=$(TOP_DIR)/ir.tcl \
 	  RUN_LOG_NAME_STEM=ir_$(TOP_IR_STAGE)
 
+# POWER FEED POINTS
+# The feed points of sign-off's drop analysis depend on the outline, so each outline has its own file,
+# written from the routed top of TOP_VARIANT by the static drop analysis. top-power-sources writes it
+# again, and check-power-sources compares it with the committed one.
+TOP_VARIANT_COMPACT = $(filter compact%,$(TOP_VARIANT))
+TOP_POWER_SOURCES = $(TOP_ROOT)/signoff/tsd_top$(if $(TOP_VARIANT_COMPACT),_compact)_power.toml
+TOP_POWER_SOURCES_NEW = $(TOP_REPORTS)/6_final/tsd_top_power.toml
+
+.PHONY: top-power-sources check-power-sources
+
+$(TOP_POWER_SOURCES_NEW): $(TOP_RESULTS)/6_final.odb
+	$(MAKE) -f $(TOP_ROOT)/Makefile top-ir TOP_IR_STAGE=6_final TOP_VARIANT=$(TOP_VARIANT) > $(TOP_REPORTS)/top_ir_6_final.out
+	{ echo "# Written by make top-power-sources TOP_VARIANT=$(TOP_VARIANT) (flow/top/ir.tcl on the routed top):"; \
+	  echo "# the bumps of the power grid document, spread over each bump's pad on the M9 straps of its own net."; \
+	  echo "[power]"; cat $(TOP_REPORTS)/6_final/power_sources.toml; } > $@
+
+top-power-sources: $(TOP_POWER_SOURCES_NEW)
+	cp $< $(TOP_POWER_SOURCES)
+
+check-power-sources: $(TOP_POWER_SOURCES_NEW)
+	diff -q $< $(TOP_POWER_SOURCES)
+
+# SPINE WIRES
+# Vertical wires of the top's nets across the spine at the cut lines, by layer, and the spine width they
+# need (plan, section Spine). The bad-input target is expected to fail: it removes u_slice7 from a copy
+# of the DEF.
+SPINE_WIRES_DEF ?= $(TOP_FINAL_RESULTS)/6_final.def
+SPINE_WIRES_DIR ?= $(TOP_ROOT)/build/spine_wires$(TOP_OUTLINE_SUFFIX)
+SPINE_WIRES = python3 $(TOP_ROOT)/scripts/spine_wires.py --slice-lef $(TOP_SLICE_LEF) \
+  --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+.PHONY: spine-wires spine-wires-bad-input
+
+spine-wires:
+	mkdir -p $(SPINE_WIRES_DIR)
+	$(SPINE_WIRES) $(SPINE_WIRES_DEF) --csv $(SPINE_WIRES_DIR)/spine_wires.csv > $(SPINE_WIRES_DIR)/spine_wires.md
+	cat $(SPINE_WIRES_DIR)/spine_wires.md
+
+spine-wires-bad-input:
+	mkdir -p $(SPINE_WIRES_DIR)
+	sed '/^    - u_slice7 tsd_slice /d' $(SPINE_WIRES_DEF) > $(SPINE_WIRES_DIR)/bad_input.def
+	! grep -q '^    - u_slice7 tsd_slice ' $(SPINE_WIRES_DIR)/bad_input.def
+	$(SPINE_WIRES) $(SPINE_WIRES_DIR)/bad_input.def > /dev/null
+
 # FLAT TIMING
 # Both levels' routed netlists and parasitics, each corner in a session of its own. The logs and
 # reports go to the hand-off.
-TOP_FLAT_DIR ?= $(TOP_ROOT)/build/handoff/flat_timing
+TOP_FLAT_DIR ?= $(TOP_ROOT)/build/handoff/flat_timing$(TOP_OUTLINE_SUFFIX)
 TOP_FLAT = TOP_FLAT_DIR=$(TOP_FLAT_DIR) TOP_FINAL=$(TOP_FINAL_RESULTS) SLICE_FINAL=$(TOP_SLICE_RESULTS) \
   TOP_SLICE_SDC=$(TOP_ROOT)/constraints/tsd_slice.sdc TOP_SDC=$(TOP_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
@@ -170,20 +242,21 @@ top-flat-timing:
 # TARGETS
 # Skew and insertion through both levels, with the slice's own tree from its own layout, Vt share,
 # utilization, routing layers and the drop of both levels from their sign-off runs.
-TOP_SIGNOFF_NAME ?= tsd_top_eco1
+TOP_SIGNOFF_NAME ?= $(if $(TOP_FINAL_COMPACT),tsd_top_compact,tsd_top_eco1)
+TOP_TARGETS_DIR ?= $(TOP_WORK)/targets$(TOP_OUTLINE_SUFFIX)
 TOP_SIGNOFF_REPORT ?= $(TOP_ROOT)/build/signoff/$(TOP_SIGNOFF_NAME)/report.json
 SLICE_SIGNOFF_REPORT ?= $(TOP_ROOT)/build/signoff/tsd_slice/report.json
-TOP_TARGETS = TOP_TARGETS_DIR=$(TOP_WORK)/targets TOP_FINAL=$(TOP_FINAL_RESULTS) SLICE_FINAL=$(TOP_SLICE_RESULTS) \
+TOP_TARGETS = TOP_TARGETS_DIR=$(TOP_TARGETS_DIR) TOP_FINAL=$(TOP_FINAL_RESULTS) SLICE_FINAL=$(TOP_SLICE_RESULTS) \
   TOP_SLICE_SDC=$(TOP_ROOT)/constraints/tsd_slice.sdc TOP_SDC=$(TOP_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   TOP_SLICE_VIEWS=$(TOP_VIEWS_DIR) TOP_SIGNOFF_REPORT=$(TOP_SIGNOFF_REPORT) SLICE_SIGNOFF_REPORT=$(SLICE_SIGNOFF_REPORT)
 
 top-targets:
-	mkdir -p $(TOP_WORK)/targets
+	mkdir -p $(TOP_TARGETS_DIR)
 	status=0; for step in slice top; do for corner in slow fast; do \
 	  $(TOP_TARGETS) TOP_TARGETS_STEP=$$step TOP_TARGETS_CORNER=$$corner $(OPENROAD_EXE) -exit -no_init \
-	    -threads $(TOP_THREADS) $(TOP_ROOT)/scripts/top_targets.tcl > $(TOP_WORK)/targets/$${step}_$$corner.log 2>&1 \
+	    -threads $(TOP_THREADS) $(TOP_ROOT)/scripts/top_targets.tcl > $(TOP_TARGETS_DIR)/$${step}_$$corner.log 2>&1 \
 	    || status=1; \
-	  grep -h '^top_targets' $(TOP_WORK)/targets/$${step}_$$corner.log; \
+	  grep -h '^top_targets' $(TOP_TARGETS_DIR)/$${step}_$$corner.log; \
 	done; done; exit $$status
 
 top-routed-image:
@@ -197,7 +270,7 @@ top-eco-image:
 
 # HAND-OFF VIEWS
 # The abstract and a timing model a corner, from the routed database.
-TOP_HANDOFF_DIR ?= $(TOP_ROOT)/build/handoff/tsd_top
+TOP_HANDOFF_DIR ?= $(TOP_ROOT)/build/handoff/tsd_top$(TOP_OUTLINE_SUFFIX)
 
 top-views: $(TOP_FINAL_RESULTS)/6_final.odb
 	for corner in slow fast typ; do \
