@@ -7,6 +7,7 @@ mkdir -p "$STEP_LOGS"
 source scripts/steps.sh
 threads=${THREADS:-8}
 check_threads=${CHECK_THREADS:-6}
+half_threads=$(( (threads + 1) / 2 ))
 record=${RECORD:-}
 release=${RELEASE:-}
 
@@ -52,10 +53,21 @@ slice_checks() {
   step slice_scan_shift make scan-shift-slice
 }
 
+# The project's own checks on one top: ECO 1's (release 1.1's outline) or
+# the compact outline's, named by its flow variant.
 top_checks() {
-  step top_flat_timing make top-flat-timing TOP_THREADS="$check_threads"
-  step top_scan_shift make scan-shift-top
-  step fourstate make fourstate
+  local variant=$1
+  step top_flat_timing_$variant make top-flat-timing TOP_FINAL_VARIANT="$variant" TOP_THREADS="$check_threads"
+  step top_scan_shift_$variant make scan-shift-top TOP_FINAL_VARIANT="$variant"
+  step top_power_sources_$variant make check-power-sources TOP_VARIANT="$variant"
+  step top_spine_wires_$variant make spine-wires TOP_FINAL_VARIANT="$variant"
+}
+
+top_signoff() {
+  local variant=$1
+  step top_signoff_$variant make top-signoff TOP_FINAL_VARIANT="$variant" TOP_THREADS="$half_threads" \
+    TOP_SIGNOFF_ARGS="$record $release"
+  step top_targets_$variant make top-targets TOP_FINAL_VARIANT="$variant" TOP_THREADS="$check_threads"
 }
 
 # SLICE
@@ -63,22 +75,33 @@ build slice_layout make slice-final SLICE_THREADS="$threads"
 build slice_views make slice-views SLICE_THREADS="$threads"
 
 # TOP
-# The top's release database is ECO 1's, which the top's flat timing, scan
-# simulation, targets and sign-off run read (signoff/tsd_top_eco1.toml).
-# The slice's checks run beside the top's layout. The top's sign-off run
-# reads the slice's report (check levels), so it waits for them, and the
-# targets script reads both reports for the drop of both levels.
+# Two tops are built from the one netlist. Release 1.1's is ECO 1 on the
+# release 1.0 layout (signoff/tsd_top_eco1.toml), and both of its routed DEFs
+# must equal the releases'. The compact outline is laid out by the flow
+# alone (signoff/tsd_top_compact.toml). The slice's checks run beside the
+# tops' layouts. A top's sign-off run reads the slice's report (check
+# levels), so both wait for it, and run side by side with half the threads
+# each. The targets script reads both levels' reports for the drop.
 group slice slice_checks
 slice_group=$!
 build top_layout make top-final TOP_THREADS="$threads"
-# ECO 1 on the routed top. Its start must be release 1.0's database unchanged.
 build top_eco_start make eco-start
 build top_eco make eco1 TOP_THREADS="$threads"
-group top top_checks
-top_group=$!
+build top_eco_release make eco1-release
+build top_compact_layout make top-final TOP_VARIANT=compact TOP_THREADS="$threads"
+group top_eco1 top_checks eco1
+eco1_group=$!
+group top_compact top_checks compact
+compact_group=$!
+step fourstate make fourstate
 collect "$slice_group" slice
-step top_signoff make top-signoff TOP_THREADS="$threads" TOP_SIGNOFF_ARGS="$record $release"
-collect "$top_group" top
-step top_targets make top-targets TOP_THREADS="$check_threads"
+group signoff_eco1 top_signoff eco1
+signoff_eco1_group=$!
+group signoff_compact top_signoff compact
+signoff_compact_group=$!
+collect "$eco1_group" top_eco1
+collect "$compact_group" top_compact
+collect "$signoff_eco1_group" signoff_eco1
+collect "$signoff_compact_group" signoff_compact
 
 summary

@@ -90,6 +90,11 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = $(if $(TOP_COMPACT),$(TOP_COMPACT_DENSITY),0.50)
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The compact spine's hub: the placer swells cells where its route estimate passes TOP_COMPACT_RC_TARGET
+# of the capacity, below its default of 1.0, so that no square of the spine fills up.
+ifneq ($(TOP_COMPACT),)
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric $(TOP_COMPACT_RC_TARGET)
+endif
 
 # CLOCK TREE
 # The trunk, its taps and the partitions' branches are built by hand. The

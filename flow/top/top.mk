@@ -19,7 +19,8 @@ TOP_SLICE_FAST_LIB ?= $(TOP_VIEWS_DIR)/tsd_slice_fast.lib
 TOP_COMPACT_SPINE ?= 90.24
 # Width of the cell-free lane for the mesh wires along the compact spine's right edge (flow/top/partitions.tcl).
 TOP_COMPACT_LANE ?= 10.368
-TOP_COMPACT_DENSITY ?= 0.50
+TOP_COMPACT_DENSITY ?= 0.40
+TOP_COMPACT_RC_TARGET ?= 0.9
 # Synthesis is the same for every variant: base's netlist, which the other layouts copy.
 TOP_SYNTH_DIR = $(TOP_WORK)/synth/base
 TOP_BASE_RESULTS = $(TOP_WORK)/results/asap7/tsd_top/base
@@ -37,7 +38,7 @@ top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(1) \
   NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
   TOP_COMPACT_SPINE=$(TOP_COMPACT_SPINE) TOP_COMPACT_LANE=$(TOP_COMPACT_LANE) \
-  TOP_COMPACT_DENSITY=$(TOP_COMPACT_DENSITY) \
+  TOP_COMPACT_DENSITY=$(TOP_COMPACT_DENSITY) TOP_COMPACT_RC_TARGET=$(TOP_COMPACT_RC_TARGET) \
   TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_SLOW_LIB=$(TOP_SLICE_SLOW_LIB) TOP_SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_FLOW = $(call top_flow,$(TOP_VARIANT))
@@ -192,7 +193,7 @@ TOP_POWER_SOURCES_NEW = $(TOP_REPORTS)/6_final/tsd_top_power.toml
 
 $(TOP_POWER_SOURCES_NEW): $(TOP_RESULTS)/6_final.odb
 	$(MAKE) -f $(TOP_ROOT)/Makefile top-ir TOP_IR_STAGE=6_final TOP_VARIANT=$(TOP_VARIANT) > $(TOP_REPORTS)/top_ir_6_final.out
-	{ echo "# Written by make top-power-sources TOP_VARIANT=$(TOP_VARIANT) (flow/top/ir.tcl on the routed top):"; \
+	{ echo "# Written by make top-power-sources (flow/top/ir.tcl on this outline's routed top):"; \
 	  echo "# the bumps of the power grid document, spread over each bump's pad on the M9 straps of its own net."; \
 	  echo "[power]"; cat $(TOP_REPORTS)/6_final/power_sources.toml; } > $@
 
