@@ -29,7 +29,6 @@ read_verilog $::env(SLICE_FINAL)/6_final.v
 read_verilog $::env(TOP_FINAL)/6_final.v
 link_design -hier tsd_top
 read_spef $::env(TOP_FINAL)/6_final.spef
-set slices {}
 foreach index {0 1 2 3 4 5 6 7} {
   read_spef -path u_slice$index $::env(SLICE_FINAL)/6_final.spef
 }
@@ -58,10 +57,10 @@ report_checks -path_delay max -group_path_count 5 -digits 1 > $out/flat_${mode}_
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out/flat_${mode}_${corner}_hold.rpt
 
 # PAIRS
-# Band 3 (u_slice6, u_slice7) is nearest the hub's lower end and the mesh
-# ports, band 0 (u_slice0, u_slice1) the farthest. Each band has a copy in
-# R0 and one in MY. A pair's slack is the worst over every register inside
-# its two slices and every path through their ports.
+# Band k holds u_slice2k in R0 and u_slice2k+1 in MY. Band 0 is the top
+# one and the farthest from the hub, whose registers centre in band 2, and
+# band 3 is nearest the mesh ports. A pair's slack is the worst over every
+# register inside its two slices and every path through their ports.
 set data_pins {}
 foreach pin [all_registers -data_pins] {
   if {[regexp {^u_slice([0-7])/} [get_full_name $pin] -> index]} {
@@ -82,7 +81,7 @@ proc worst {pins property} {
   return $value
 }
 
-foreach pair {{6 7} {0 1}} {
+foreach pair {{0 1} {2 3} {4 5} {6 7}} {
   set inside {}
   set ports {}
   foreach index $pair {
@@ -116,7 +115,7 @@ foreach pair {{6 7} {0 1}} {
 # Port budgets of the slices, from the mean clock arrival at the registers
 # (here of both levels): outside each input at most 800 ps in func and
 # 4000 ps in shift, inside each output (clock to pin) at most 341 ps and
-# 5965 ps. Each bus reports its worst bit.
+# 5965 ps. Each bus reports its worst bit on either side.
 set mean [mean_clock_arrival core_clk]
 report_line [format "mean clock arrival at the registers of both levels: %.1f ps" $mean]
 if {$mode eq "func"} {
@@ -126,7 +125,29 @@ if {$mode eq "func"} {
   set outside 4000.0
   set inside 5965.0
 }
-foreach index {0 1 6 7} {
+
+# The slice was closed with minimum delays of 0 in both modes, so an input
+# may change no earlier than the mean arrival (0 ps), and an output's
+# earliest clock to pin must cover the hold uncertainty of 8 ps less its
+# minimum output delay of 0 (8 ps).
+set outside_early 0.0
+set inside_early 8.0
+
+proc extreme {pins edge} {
+  set value ""
+  foreach pin $pins {
+    foreach property [list arrival_${edge}_rise arrival_${edge}_fall] {
+      set arrival [get_property $pin $property]
+      if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+      if {$value eq "" || ($edge eq "max" ? $arrival > $value : $arrival < $value)} {
+        set value $arrival
+      }
+    }
+  }
+  return $value
+}
+
+foreach index {0 1 2 3 4 5 6 7} {
   set buses {}
   foreach pin [get_pins u_slice$index/*] {
     set name [get_property $pin lib_pin_name]
@@ -139,31 +160,41 @@ foreach index {0 1 6 7} {
   }
   dict for {bus pins} $buses {
     set direction [get_property [lindex $pins 0] direction]
-    set arrival ""
-    foreach pin $pins {
-      foreach property {arrival_max_rise arrival_max_fall} {
-        set value [get_property $pin $property]
-        if {$value eq "" || $value eq "INF" || $value eq "-INF"} continue
-        if {$arrival eq "" || $value > $arrival} {
-          set arrival $value
-        }
-      }
-    }
+    set late [extreme $pins max]
+    set early [extreme $pins min]
     set setup [worst $pins slack_max]
     set hold [worst $pins slack_min]
-    if {$arrival eq ""} {
+    if {$late eq "" && $early eq ""} {
       report_line [format "u_slice%d %-10s %-6s untimed" $index $bus $direction]
       continue
     }
-    set used [expr {$arrival - $mean}]
-    set limit [expr {$direction eq "input" ? $outside : $inside}]
-    set side [expr {$direction eq "input" ? "outside" : "inside"}]
-    set verdict [expr {$used <= $limit ? "within" : "OVER"}]
-    if {$verdict eq "OVER"} {
+    # A bus timed on one side only has lost a path, which is a miss.
+    if {$late eq "" || $early eq ""} {
       incr misses
+      report_line [format "u_slice%d %-10s %-6s timed on one side only, late '%s', early '%s'" \
+        $index $bus $direction $late $early]
+      continue
     }
-    report_line [format "u_slice%d %-10s %-6s %s %.1f ps of %.0f %s, setup %.1f ps, hold %.1f ps" \
-      $index $bus $direction $side $used $limit $verdict $setup $hold]
+    if {$direction eq "input"} {
+      set side outside
+      set limit $outside
+      set early_limit $outside_early
+    } else {
+      set side inside
+      set limit $inside
+      set early_limit $inside_early
+    }
+    set used [expr {$late - $mean}]
+    set verdict [expr {$used <= $limit ? "within" : "OVER"}]
+    set early_used [expr {$early - $mean}]
+    set early_verdict [expr {$early_used >= $early_limit ? "within" : "OVER"}]
+    foreach result [list $verdict $early_verdict] {
+      if {$result eq "OVER"} {
+        incr misses
+      }
+    }
+    report_line [format "u_slice%d %-10s %-6s %s late %.1f ps of %.0f %s, early %.1f ps of %.0f %s, setup %.1f ps, hold %.1f ps" \
+      $index $bus $direction $side $used $limit $verdict $early_used $early_limit $early_verdict $setup $hold]
   }
 }
 

@@ -37,7 +37,7 @@ TOP_FINAL_VARIANT ?= eco1
 TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/tsd_top/$(TOP_FINAL_VARIANT)
 
 .PHONY: top-synth top-floorplan top-place top-ci-early top-timing top-congestion top-ir top-floorplan-image top-placed-image \
-  top-cts top-grt top-route top-final top-flat-timing top-targets top-routed-image top-eco-image top-views top-signoff
+  top-cts top-grt top-route top-final top-flat-timing top-flat-timing-bad-input top-targets top-routed-image top-eco-image top-views top-signoff
 
 # SYNTHESIS
 # The partitions stay tsd_slice instances, timed by their slow view.
@@ -166,6 +166,20 @@ top-flat-timing:
 	    $(TOP_ROOT)/scripts/flat_timing.tcl > $(TOP_FLAT_DIR)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -h '^flat_timing' $(TOP_FLAT_DIR)/flat_$${mode}_$$corner.log; \
 	done; done; exit $$status
+
+# Seen to fail: the scan inputs' minimum delay at the top is moved 300 ps early, so the slices' scan_in
+# arrive before the mean clock arrival. One session must end in FAIL with an early OVER line.
+TOP_FLAT_BAD_DIR ?= $(TOP_ROOT)/build/flat_timing_bad_input
+top-flat-timing-bad-input:
+	mkdir -p $(TOP_FLAT_BAD_DIR)
+	sed 's/-min 0 \$$core_scan_in$$/-min -300 $$core_scan_in/' $(TOP_SDC) > $(TOP_FLAT_BAD_DIR)/tsd_top.sdc
+	! cmp -s $(TOP_SDC) $(TOP_FLAT_BAD_DIR)/tsd_top.sdc
+	! $(TOP_FLAT) TOP_SDC=$(TOP_FLAT_BAD_DIR)/tsd_top.sdc TOP_FLAT_DIR=$(TOP_FLAT_BAD_DIR) TOP_FLAT_CORNER=fast \
+	  TOP_FLAT_MODE=func $(OPENROAD_EXE) -exit -no_init -threads $(TOP_THREADS) $(TOP_ROOT)/scripts/flat_timing.tcl \
+	  > $(TOP_FLAT_BAD_DIR)/flat_func_fast.log 2>&1
+	grep -h '^flat_timing' $(TOP_FLAT_BAD_DIR)/flat_func_fast.log | grep -E ' early -?[0-9.]+ ps of [0-9]+ OVER|FAIL'
+	grep -qE ' early -?[0-9.]+ ps of [0-9]+ OVER' $(TOP_FLAT_BAD_DIR)/flat_func_fast.log
+	grep -q 'FAIL, [0-9]* misses' $(TOP_FLAT_BAD_DIR)/flat_func_fast.log
 
 # TARGETS
 # Skew and insertion through both levels, with the slice's own tree from its own layout, Vt share,
