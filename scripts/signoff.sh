@@ -58,6 +58,7 @@ slice_checks() {
 top_checks() {
   local variant=$1
   step top_flat_timing_$variant make top-flat-timing TOP_FINAL_VARIANT="$variant" TOP_THREADS="$check_threads"
+  if [ "$variant" = eco1 ]; then step top_flat_timing_bad_input make top-flat-timing-bad-input; fi
   step top_scan_shift_$variant make scan-shift-top TOP_FINAL_VARIANT="$variant"
   step top_power_sources_$variant make check-power-sources TOP_VARIANT="$variant"
   step top_spine_wires_$variant make spine-wires TOP_FINAL_VARIANT="$variant"

@@ -117,6 +117,12 @@ export HOLD_SLACK_MARGIN = 15
 # ROUTING
 # ASAP7 has no antenna rules.
 export SKIP_ANTENNA_REPAIR = 1
+# On the compact outline, hold is repaired once more on the routed top with extracted parasitics
+# (flow/top/routed_hold.tcl).
+ifneq ($(TOP_COMPACT),)
+export POST_DETAIL_ROUTE_TCL = $(TOP_HOOKS)/routed_hold.tcl
+export TOP_ROUTED_HOLD_MARGIN = 12
+endif
 
 # FINAL
 # The partition's GDS holds its SRAMs as empty cells, which the kit draws no

@@ -16,7 +16,7 @@ TOP_SLICE_SLOW_LIB ?= $(TOP_VIEWS_DIR)/tsd_slice_slow.lib
 TOP_SLICE_FAST_LIB ?= $(TOP_VIEWS_DIR)/tsd_slice_fast.lib
 # The compact outline's spine (plan, section Spine), on the 0.192 um grid. Flow variants compact* take
 # it; base and eco1 keep release 1.1's 129.6 um (flow/top/config.mk).
-TOP_COMPACT_SPINE ?= 90.24
+TOP_COMPACT_SPINE ?= 88.896
 # Width of the cell-free lane for the mesh wires along the compact spine's right edge (flow/top/partitions.tcl).
 TOP_COMPACT_LANE ?= 10.368
 TOP_COMPACT_DENSITY ?= 0.40
