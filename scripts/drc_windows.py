@@ -1,7 +1,8 @@
 """List the die windows that a sign-off DRC run drew, from the shapes in each window's GDS.
 
 Usage: $PYTHON_EXE scripts/drc_windows.py DRC_FOLDER [OTHER_DRC_FOLDER]
-With two folders it also counts the windows that both draws checked and those that either checked.
+With two folders it also counts the windows that both draws checked and those that either checked,
+and lists those that neither checked.
 """
 import glob
 import math
@@ -21,24 +22,21 @@ def window_of(path):
     columns = math.ceil(die.width() / 10 - 1e-9)
     rows = math.ceil(die.height() / 10 - 1e-9)
 
-    # Rails, straps and the boundary run past the window, so only shapes
-    # smaller than 2 um count, and the cell that holds most of their centres
-    # is the window. Shapes that reach over its edge fall in its neighbours.
+    # Each window's GDS is clipped to the window, but the boundary and a few
+    # layers keep the whole die. Every layer whose shapes span at most one and
+    # a half windows votes with the centre of their extent.
     width = die.width() / columns
     height = die.height() / rows
     votes = {}
-    limit = int(2.0 / layout.dbu)
     for layer in layout.layer_indexes():
-        shapes = top.begin_shapes_rec(layer)
-        while not shapes.at_end():
-            shape_box = shapes.shape().bbox().transformed(shapes.trans())
-            if shape_box.width() < limit and shape_box.height() < limit:
-                centre = shape_box.to_dtype(layout.dbu).center()
-                cell = (int((centre.x - die.left) / width), int((centre.y - die.bottom) / height))
-                votes[cell] = votes.get(cell, 0) + 1
-            shapes.next()
+        extent = db.Region(top.begin_shapes_rec(layer)).bbox().to_dtype(layout.dbu)
+        if extent.empty() or extent.width() > 1.5 * width or extent.height() > 1.5 * height:
+            continue
+        centre = extent.center()
+        cell = (int((centre.x - die.left) / width), int((centre.y - die.bottom) / height))
+        votes[cell] = votes.get(cell, 0) + 1
     if not votes:
-        sys.exit(f"drc_windows: {path} holds no small shape")
+        sys.exit(f"drc_windows: {path} holds no layer within one window")
     column, row = max(votes, key=votes.get)
     return column, row, columns, rows
 
@@ -67,3 +65,8 @@ if len(sys.argv) > 2:
     second, _ = windows(sys.argv[2])
     print(f"drc_windows: {sys.argv[2]}: {len(second)} windows, {len(first & second)} in both draws, "
           f"{len(first | second)} checked by either")
+    neither = sorted(set((column, row) for column in range(grid[0]) for row in range(grid[1])) - first - second,
+                     key=lambda window: (window[1], window[0]))
+    print(f"drc_windows: {len(neither)} windows of the die's bounding box checked by neither draw, by row:")
+    for row in sorted({row for _, row in neither}):
+        print(f"  row {row}: columns " + " ".join(str(column) for column, other in neither if other == row))

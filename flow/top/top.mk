@@ -275,7 +275,7 @@ top-targets:
 	done; done; exit $$status
 
 top-routed-image:
-	TOP_IMAGE_DEF=$(TOP_FINAL_RESULTS)/6_final.def TOP_IMAGE_POWER=routed TOP_IMAGE=$(TOP_WORK)/top_routed.png $(TOP_IMAGE)
+	TOP_IMAGE_DEF=$(TOP_FINAL_RESULTS)/6_final.def TOP_IMAGE_POWER=routed TOP_IMAGE=$(TOP_WORK)/top_routed$(TOP_OUTLINE_SUFFIX).png $(TOP_IMAGE)
 
 # ECO 1 at the notch: the rows beside the mesh pins with their buffers and wires, fillers and supplies
 # left out.
