@@ -7,7 +7,6 @@ mkdir -p "$STEP_LOGS"
 source scripts/steps.sh
 threads=${THREADS:-8}
 check_threads=${CHECK_THREADS:-6}
-half_threads=$(( (threads + 1) / 2 ))
 record=${RECORD:-}
 release=${RELEASE:-}
 
@@ -66,7 +65,7 @@ top_checks() {
 
 top_signoff() {
   local variant=$1
-  step top_signoff_$variant make top-signoff TOP_FINAL_VARIANT="$variant" TOP_THREADS="$half_threads" \
+  step top_signoff_$variant make top-signoff TOP_FINAL_VARIANT="$variant" TOP_THREADS="$threads" \
     TOP_SIGNOFF_ARGS="$record $release"
   step top_targets_$variant make top-targets TOP_FINAL_VARIANT="$variant" TOP_THREADS="$check_threads"
 }
@@ -81,8 +80,9 @@ build slice_views make slice-views SLICE_THREADS="$threads"
 # must equal the releases'. The compact outline is laid out by the flow
 # alone (signoff/tsd_top_compact.toml). The slice's checks run beside the
 # tops' layouts. A top's sign-off run reads the slice's report (check
-# levels), so both wait for it, and run side by side with half the threads
-# each. The targets script reads both levels' reports for the drop.
+# levels), so both wait for it, and then run side by side, each with the
+# layouts' threads: together they took about 25 GB. The targets script
+# reads both levels' reports for the drop.
 group slice slice_checks
 slice_group=$!
 build top_layout make top-final TOP_THREADS="$threads"
