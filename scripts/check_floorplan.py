@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
 """Hold a placed slice or top to the floorplan and scan targets of the plan."""
 import argparse
+import os
 import re
+import subprocess
 import sys
 from collections import Counter
 from pathlib import Path
 from types import SimpleNamespace
 
-FLOW_HOME = Path(__import__("os").environ.get("FLOW_HOME", "/opt/orfs/flow"))
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM = FLOW_HOME / "platforms" / "asap7"
 SRAM = "fakeram_256x64"
 
@@ -23,6 +25,14 @@ CLOCKS_AND_RESETS = {"core_clk", "fab_clk", "core_rst_n", "fab_rst_n"}
 SLICE = "tsd_slice"
 GRID = 0.192  # common pitch of the partition pin tracks and the spine's vertical tracks
 
+# Spine widths in um
+RELEASE_SPINE = 129.6  # least, release 1.1's outline
+COMPACT_SPINE = (90.24, 103.68)
+
+SLICE_SETTINGS = ("MACRO_PLACE_HALO", "MAX_ROUTING_LAYER")
+TOP_SETTINGS = ("TOP_OUTLINE", "TOP_SPINE_WIDTH", "DIE_AREA", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "MAX_ROUTING_LAYER",
+                "TOP_SCAN_CORE_CHAINS", "TOP_SCAN_FABRIC_CHAINS", "SCAN_CHAIN_MAX")
+
 # Pin shapes turn with the pin's orientation, about its placement point
 PIN_TURNS = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
              "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y), "FW": lambda x, y: (-y, -x), "FE": lambda x, y: (y, x)}
@@ -33,12 +43,26 @@ def on_track(value, offset, pitch):
     return value is not None and abs(steps - round(steps)) < 1e-3
 
 
-def read_make_settings(path):
+# The settings are taken from make itself, because the top's outline is computed there from the spine.
+# The caller's make flags are left out, so that none of its variables reach this make.
+def read_make_settings(path, names, assignments):
+    rule = f"floorplan-settings: ; @$(foreach name,{' '.join(names)},$(info $(name)=$($(name))))"
+    environment = {name: value for name, value in os.environ.items()
+                   if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES")}
+    result = subprocess.run(["make", "-r", "-s", "-f", str(Path(path).resolve()), *assignments, "--eval", rule,
+                             "floorplan-settings"], capture_output=True, text=True, env=environment,
+                            cwd=Path(path).resolve().parent)
+    if result.returncode or result.stderr.strip():
+        raise ValueError(f"make on {path} {' '.join(assignments)}: exit {result.returncode}, "
+                         f"{result.stderr.strip().splitlines()[:2]}")
     settings = {}
-    for line in Path(path).read_text().splitlines():
-        match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for line in result.stdout.splitlines():
+        name, equals, value = line.partition("=")
+        if not equals or name not in names:
+            raise ValueError(f"make on {path} printed {line!r}")
+        settings[name] = value.strip()
+    if sorted(settings) != sorted(names):
+        raise ValueError(f"make on {path} left out {sorted(set(names) - set(settings))}")
     return settings
 
 
@@ -160,7 +184,7 @@ class Findings:
 
 
 def check_slice(arguments, findings):
-    settings = read_make_settings(arguments.config)
+    settings = read_make_settings(arguments.config, SLICE_SETTINGS, arguments.set)
     layout = read_def(arguments.layout)
     die, cells, pins = layout.die, layout.cells, layout.pins
     width, height = die[2] - die[0], die[3] - die[1]
@@ -294,11 +318,41 @@ def place_lef_rect(rect, cell, width):
     return None
 
 
+def reference_frame(layout, slice_width):
+    """Inner corner of the notch and the spine's edges of another placed top."""
+    die = layout.die
+    corners = [(x, y) for x, y in layout.outline if die[0] < x < die[2] and die[1] < y < die[3]]
+    slices = {int(match.group(1)): cell for cell in layout.cells
+              if cell["master"] == SLICE and cell["placed"] and (match := re.fullmatch(r"u_slice(\d+)", cell["name"]))}
+    if len(corners) != 1 or sorted(slices) != list(range(8)):
+        raise ValueError("the reference layout needs an L and u_slice0 to u_slice7, placed")
+    left = max(slices[index]["x"] for index in range(0, 8, 2)) + slice_width
+    right = min(slices[index]["x"] for index in range(1, 8, 2))
+    return corners[0], (left, right)
+
+
+def mesh_places(layout, corner):
+    """Layer and shape of every mesh pin, from the notch's inner corner."""
+    return {pin["name"]: (pin["layer"], *(round(value - origin, 3) for value, origin in zip(pin["rect"], corner * 2)))
+            for pin in layout.pins if pin["rect"] and (MESH_LEFT.match(pin["name"]) or MESH_TOP.match(pin["name"]))}
+
+
+def top_places(layout, centre):
+    """Top-edge pins from left to right, each with its layer and its centre from the given x."""
+    row = sorted((pin for pin in layout.pins if pin["rect"] and TOP_EDGE.match(pin["name"])), key=lambda pin: pin["rect"][0])
+    return [(pin["name"], pin["layer"], (pin["rect"][0] + pin["rect"][2]) / 2 - centre) for pin in row]
+
+
 def check_top(arguments, findings):
     for option in ("slice_lef", "slice_chains"):
         if not getattr(arguments, option):
             raise ValueError(f"the top needs --{option.replace('_', '-')}")
-    settings = read_make_settings(arguments.config)
+    settings = read_make_settings(arguments.config, TOP_SETTINGS, arguments.set)
+    if settings["TOP_OUTLINE"] not in ("release", "compact"):
+        raise ValueError(f"TOP_OUTLINE = {settings['TOP_OUTLINE']!r}, neither release nor compact")
+    compact = settings["TOP_OUTLINE"] == "compact"
+    if compact and not arguments.reference:
+        raise ValueError("the compact outline needs --reference, a placed top of release 1.1's outline")
     layout = read_def(arguments.layout)
     die, outline, cells, pins = layout.die, layout.outline, layout.cells, layout.pins
     slice_size, slice_pins, slice_layers = read_lef_macro(arguments.slice_lef, SLICE)
@@ -322,7 +376,7 @@ def check_top(arguments, findings):
     lower_right = notch_x is not None and (notch_x, die[1]) in outline and (die[2], notch_y) in outline
     findings.check("outline", drawn == planned and len(outline) == 6 and lower_right,
                    f"L of {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, inner corner of the notch at {corners}, "
-                   f"the config's DIE_AREA")
+                   f"DIE_AREA of the {settings['TOP_OUTLINE']} outline")
     width = die[2] - die[0]
     findings.check("outline_grid", on_grid(width, GRID) and notch_x is not None and on_grid(notch_x, GRID),
                    f"width and the notch's left edge on the {GRID} um grid")
@@ -332,8 +386,14 @@ def check_top(arguments, findings):
     area = sum(sizes[cell["master"]][0] * sizes[cell["master"]][1] for cell in cells
                if cell["master"] in sizes and not filler.match(cell["master"]))
     utilization = 100.0 * area / polygon_area(outline)
-    findings.check("utilization", 60.0 <= utilization <= 72.0,
-                   f"{utilization:.1f}% of the L with the partitions (routed at freeze: 66.3%, held to 60..72%)")
+    # The compact top holds the same cells on a narrower L, so its window is release 1.1's, scaled to its area.
+    scale = 1.0
+    if compact:
+        narrower = (RELEASE_SPINE - float(settings["TOP_SPINE_WIDTH"])) * (die[3] - die[1])
+        scale = (polygon_area(outline) + narrower) / polygon_area(outline)
+    findings.check("utilization", 60.0 * scale <= utilization <= 72.0 * scale,
+                   f"{utilization:.1f}% of the L with the partitions (release 1.1 routed at freeze: 66.3%, held to 60..72% "
+                   f"of release 1.1's L" + (f", here {60.0 * scale:.1f}..{72.0 * scale:.1f}%)" if compact else ")"))
     unplaced = [cell["name"] for cell in cells if not cell["placed"]]
     findings.check("placed", not unplaced, f"{len(unplaced)} unplaced instances {unplaced[:3]}")
 
@@ -366,7 +426,14 @@ def check_top(arguments, findings):
                    f"columns at x = {sorted(left_x)} and {sorted(right_x)}, margins {margins[0]:.3f} and {margins[1]:.3f} um, "
                    f"right column on the notch's left edge")
     spine = min(right_x) - max(left_x) - slice_width
-    findings.check("spine", spine >= 129.6 - 1e-6, f"{spine:.3f} um between the columns (plan: 129.6 um)")
+    if compact:
+        planned_spine = float(settings["TOP_SPINE_WIDTH"])
+        findings.check("spine", abs(spine - planned_spine) < 1e-6 and on_grid(spine, GRID)
+                       and COMPACT_SPINE[0] - 1e-6 <= spine <= COMPACT_SPINE[1] + 1e-6,
+                       f"{spine:.3f} um between the columns (TOP_SPINE_WIDTH = {planned_spine} um, "
+                       f"on the {GRID} um grid from {COMPACT_SPINE[0]} to {COMPACT_SPINE[1]} um)")
+    else:
+        findings.check("spine", spine >= RELEASE_SPINE - 1e-6, f"{spine:.3f} um between the columns (plan: {RELEASE_SPINE} um)")
     origins = [value for cell in partitions.values() for value in (cell["x"], cell["y"])]
     findings.check("partition_grid", all(on_grid(value, GRID) for value in origins + [slice_width, slice_height]),
                    f"partition size and origins on the {GRID} um grid")
@@ -459,6 +526,35 @@ def check_top(arguments, findings):
             off_track.append(pin["name"])
     findings.check("pins_tracks", not off_track, f"{len(off_track)} pins off their layer's track {off_track[:3]}")
 
+    # PINS AGAINST RELEASE 1.1
+    # The mesh pins keep their place from the notch's inner corner exactly. The top edge keeps its order,
+    # each pin within half a track of its place from the spine's centre: the centre moves by half the
+    # change of spine, which can fall between two M7 tracks.
+    if compact:
+        reference = read_def(arguments.reference)
+        reference_corner, reference_spine = reference_frame(reference, slice_width)
+        findings.check("reference", reference_spine[1] - reference_spine[0] >= RELEASE_SPINE - 1e-6,
+                       f"{arguments.reference}: spine {reference_spine[1] - reference_spine[0]:.3f} um, "
+                       f"inner corner at {reference_corner} (release 1.1's outline: {RELEASE_SPINE} um or more)")
+        ours, theirs = mesh_places(layout, (notch_x, notch_y)), mesh_places(reference, reference_corner)
+        moved = [name for name in sorted(set(ours) | set(theirs)) if ours.get(name) != theirs.get(name)]
+        findings.check("pins_mesh_offsets", ours and not moved,
+                       f"{len(ours)} mesh pins, {len(moved)} placed otherwise from the inner corner than in release 1.1 "
+                       f"{[(name, ours.get(name), theirs.get(name)) for name in moved[:2]]}")
+        ours = top_places(layout, (spine_left + spine_right) / 2)
+        theirs = top_places(reference, sum(reference_spine) / 2)
+        findings.check("pins_top_order", ours and [row[0] for row in ours] == [row[0] for row in theirs],
+                       f"{len(ours)} top-edge pins, in release 1.1's order from left to right")
+        places = {name: offset for name, _, offset in theirs}
+        drift = []
+        for name, layer, offset in ours:
+            track = layout.tracks.get((layer, "X"))
+            if name not in places or not track or abs(offset - places[name]) > track[1] / 2 + 1e-3:
+                drift.append((name, round(offset, 3), round(places.get(name, float("nan")), 3)))
+        findings.check("pins_top_spine", ours and not drift,
+                       f"{len(drift)} top-edge pins more than half a track from release 1.1's place from the spine's centre "
+                       f"{drift[:2]}")
+
     # ROUTING LAYERS
     top_layer = metal_index(settings.get("MAX_ROUTING_LAYER"))
     findings.check("routing_layers", settings.get("MAX_ROUTING_LAYER") == "M7", f"MAX_ROUTING_LAYER = {settings.get('MAX_ROUTING_LAYER')} (M7)")
@@ -496,7 +592,12 @@ def main():
     parser.add_argument("--level", choices=("slice", "top"), default="slice")
     parser.add_argument("--slice-lef", help="the partition's abstract (top only)")
     parser.add_argument("--slice-chains", help="the partition's scan chain order (top only)")
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                        help="a make variable for the config, as the flow is given it (FLOW_VARIANT, TOP_COMPACT_SPINE)")
+    parser.add_argument("--reference", help="placed top of release 1.1's outline (compact outline only)")
     arguments = parser.parse_args()
+    if any("=" not in assignment for assignment in arguments.set):
+        parser.error("--set takes NAME=VALUE")
     findings = Findings()
     try:
         (check_top if arguments.level == "top" else check_slice)(arguments, findings)
