@@ -21,7 +21,7 @@ help:
 	@echo "make ci        the checks that run on every landing (see README)"
 	@echo "make model     the Murphi protocol models"
 	@echo "make signoff   both levels from a clean checkout to GDS, then sign-off"
-	@echo "make views     the hand-off views of both levels in build/handoff"
+	@echo "make views     the hand-off views of the slice and of both tops in build/handoff"
 	@echo "make check-top-model  the top's timing model against the routed top, mesh ports"
 
 # CI
@@ -72,8 +72,11 @@ signoff:
 
 # HAND-OFF VIEWS
 # GDS, abstract, a timing model a corner, netlist, parasitics, chain order
-# and stand-alone constraints of each level, from its routed database. Each
-# view's own check runs on it, and once on a damaged copy, where it must fail.
+# and stand-alone constraints of the slice and of both tops, release 1.1
+# (ECO 1's database) and the compact top, each from its routed database.
+# Each view's own check runs on every level, and once on a damaged copy of
+# release 1.1's or the slice's, where it must fail. The flat timing of each
+# top comes from make signoff.
 
 # $(call must_fail,TARGET,WORDS): TARGET fails, and its log holds WORDS.
 must_fail = if $(MAKE) -f $(ROOT)/Makefile $(1) > $(BUILD)/handoff-$(1).log 2>&1; then \
@@ -81,22 +84,19 @@ must_fail = if $(MAKE) -f $(ROOT)/Makefile $(1) > $(BUILD)/handoff-$(1).log 2>&1
   grep -q '$(2)' $(BUILD)/handoff-$(1).log || { tail -5 $(BUILD)/handoff-$(1).log; exit 1; }; \
   echo "views: $(1) failed on its damaged input, as it must"
 
-views: slice-views top-views
-	mkdir -p $(HANDOFF_DIR)/tsd_slice $(HANDOFF_DIR)/tsd_top
-	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF_DIR)/tsd_slice/tsd_slice.gds
-	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF_DIR)/tsd_slice/tsd_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF_DIR)/tsd_slice/tsd_slice.spef
-	cp $(SLICE_RESULTS)/scan_chains.txt $(HANDOFF_DIR)/tsd_slice/scan_chains.txt
-	cp $(SLICE_VIEWS_DIR)/tsd_slice.lef $(SLICE_VIEWS_DIR)/tsd_slice_*.lib $(HANDOFF_DIR)/tsd_slice/
-	cp $(TOP_FINAL_RESULTS)/6_final.gds $(HANDOFF_DIR)/tsd_top/tsd_top.gds
-	cp $(TOP_FINAL_RESULTS)/6_final.v $(HANDOFF_DIR)/tsd_top/tsd_top.v
-	cp $(TOP_FINAL_RESULTS)/6_final.spef $(HANDOFF_DIR)/tsd_top/tsd_top.spef
-	cp $(TOP_FINAL_RESULTS)/scan_chains.txt $(HANDOFF_DIR)/tsd_top/scan_chains.txt
-	$(MAKE) -f $(ROOT)/Makefile handoff-sdc check-handoff-sdc
+HANDOFF_FOLDERS = tsd_slice tsd_top tsd_top_compact flat_timing flat_timing_compact
+
+views:
+	$(MAKE) -f $(ROOT)/Makefile handoff-slice
+	$(MAKE) -f $(ROOT)/Makefile handoff-top TOP_FINAL_VARIANT=eco1
+	$(MAKE) -f $(ROOT)/Makefile handoff-top TOP_FINAL_VARIANT=compact
 	@$(call must_fail,check-handoff-sdc-damaged,differ by more than 1 ps)
-	$(MAKE) -f $(ROOT)/Makefile check-top-model
 	@$(call must_fail,check-top-model-bad,FAIL over tolerance)
+	@$(call must_fail,check-top-model-driven-bad,FAIL over tolerance)
 	$(MAKE) -f $(ROOT)/Makefile mesh-pin-table
 	@$(call must_fail,mesh-pin-table-bad-input,does not end on an inner edge of the notch)
-	cd $(HANDOFF_DIR) && find tsd_slice tsd_top flat_timing -type f | sort | xargs sha256sum > MANIFEST
-	cd $(HANDOFF_DIR) && ls -l tsd_slice tsd_top
+	cd $(HANDOFF_DIR) && for folder in $(HANDOFF_FOLDERS); do \
+	  test -n "$$(ls -A $$folder 2>/dev/null)" || { echo "views: $(HANDOFF_DIR)/$$folder is missing or empty"; exit 1; }; \
+	done
+	cd $(HANDOFF_DIR) && find $(HANDOFF_FOLDERS) -type f | sort | xargs sha256sum > MANIFEST
+	cd $(HANDOFF_DIR) && ls -l tsd_slice tsd_top tsd_top_compact

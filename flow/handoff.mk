@@ -8,8 +8,8 @@ HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 # from the SDC without its driving cell. check-top-model-driven keeps the BUFx4 driver on both sides
 # and fails at SS, because the model gives the driver the whole port net as a lumped pin load
 # (run record top-11-model).
-TOP_MODEL_DIR ?= $(HANDOFF_ROOT)/build/top-model
-TOP_MODEL_VIEWS ?= $(HANDOFF_DIR)/tsd_top
+TOP_MODEL_DIR ?= $(HANDOFF_ROOT)/build/top-model$(TOP_OUTLINE_SUFFIX)
+TOP_MODEL_VIEWS ?= $(TOP_HANDOFF_DIR)
 TOP_MODEL_CORNERS ?= slow fast
 TOP_MODEL_TOLERANCE ?= 7.2
 TOP_MODEL_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_FINAL=$(TOP_FINAL_RESULTS) TOP_SLICE_VIEWS=$(TOP_VIEWS_DIR) \
@@ -35,7 +35,7 @@ define top_model_compare
 	exit $$status
 endef
 
-.PHONY: check-top-model check-top-model-driven check-top-model-bad
+.PHONY: check-top-model check-top-model-driven check-top-model-bad check-top-model-driven-bad
 
 TOP_MODEL_UNDRIVEN_SDC = $(TOP_MODEL_DIR)/tsd_top_undriven.sdc
 
@@ -50,19 +50,26 @@ check-top-model: $(TOP_MODEL_UNDRIVEN_SDC)
 check-top-model-driven:
 	$(call top_model_compare,$(TOP_MODEL_DIR)/driven,$(TOP_MODEL_VIEWS),$(TOP_MODEL_CORNERS),$(TOP_SDC))
 
-# A copy of the fast model with the setup arc of mesh_ready 20 ps later. This target is expected to
-# fail, with the ready group over the tolerance.
+# A copy of the fast model with the setup arc of mesh_ready 20 ps later, compared without and with the
+# driving cell. These targets are expected to fail, with the ready group over the tolerance.
 TOP_MODEL_BAD_DIR ?= $(TOP_MODEL_DIR)/bad
 
-check-top-model-bad: $(TOP_MODEL_UNDRIVEN_SDC)
-	mkdir -p $(TOP_MODEL_BAD_DIR)/views
-	python3 $(HANDOFF_ROOT)/scripts/top_model.py shift --lib $(TOP_MODEL_VIEWS)/tsd_top_fast.lib --pin mesh_ready \
-	  --timing-type setup_rising --by 20 --out $(TOP_MODEL_BAD_DIR)/views/tsd_top_fast.lib
+$(TOP_MODEL_BAD_DIR)/views/tsd_top_fast.lib: $(TOP_MODEL_VIEWS)/tsd_top_fast.lib
+	mkdir -p $(@D)
+	python3 $(HANDOFF_ROOT)/scripts/top_model.py shift --lib $< --pin mesh_ready \
+	  --timing-type setup_rising --by 20 --out $@
+
+check-top-model-bad: $(TOP_MODEL_UNDRIVEN_SDC) $(TOP_MODEL_BAD_DIR)/views/tsd_top_fast.lib
 	$(call top_model_compare,$(TOP_MODEL_BAD_DIR),$(TOP_MODEL_BAD_DIR)/views,fast,$(TOP_MODEL_UNDRIVEN_SDC))
 
+check-top-model-driven-bad: $(TOP_MODEL_BAD_DIR)/views/tsd_top_fast.lib
+	$(call top_model_compare,$(TOP_MODEL_BAD_DIR)/driven,$(TOP_MODEL_BAD_DIR)/views,fast,$(TOP_SDC))
+
 # MESH PIN TABLE
-# The table of the integration notes is rebuilt from the top's hand-off LEF and must equal the committed
-# one. The bad-input target is expected to fail: it moves req0_valid from the notch to the die's left edge.
+# The table of the integration notes is rebuilt from the hand-off LEF of both tops, whose mesh pins must
+# lie alike from the notch's inner corner, and must equal the committed one. The bad-input target is
+# expected to fail: it moves req0_valid of release 1.1 from the notch to the die's left edge.
+MESH_PIN_HANDOFFS ?= tsd_top tsd_top_compact
 MESH_PIN_LEF ?= $(HANDOFF_DIR)/tsd_top/tsd_top.lef
 MESH_PIN_DIR ?= $(HANDOFF_ROOT)/build/mesh_pins
 MESH_PIN_TABLE = python3 $(HANDOFF_ROOT)/scripts/mesh_pin_table.py
@@ -71,7 +78,8 @@ MESH_PIN_TABLE = python3 $(HANDOFF_ROOT)/scripts/mesh_pin_table.py
 
 mesh-pin-table:
 	mkdir -p $(MESH_PIN_DIR)
-	$(MESH_PIN_TABLE) $(MESH_PIN_LEF) --output $(MESH_PIN_DIR)/mesh_pins.rst
+	$(MESH_PIN_TABLE) $(foreach handoff,$(MESH_PIN_HANDOFFS),$(handoff)=$(HANDOFF_DIR)/$(handoff)/tsd_top.lef) \
+	  --output $(MESH_PIN_DIR)/mesh_pins.rst
 	diff -u $(HANDOFF_ROOT)/doc/mesh_pins.rst $(MESH_PIN_DIR)/mesh_pins.rst
 
 mesh-pin-table-bad-input:
@@ -79,7 +87,7 @@ mesh-pin-table-bad-input:
 	sed '/^  PIN req0_valid$$/,/^  END req0_valid$$/s/RECT  *[-0-9.]* \([-0-9.]*\) [-0-9.]* \([-0-9.]*\) ;/RECT  0 \1 0.2 \2 ;/' \
 	  $(MESH_PIN_LEF) > $(MESH_PIN_DIR)/bad_input.lef
 	grep -A6 '^  PIN req0_valid$$' $(MESH_PIN_DIR)/bad_input.lef | grep 'RECT  0 '
-	$(MESH_PIN_TABLE) $(MESH_PIN_DIR)/bad_input.lef > /dev/null
+	$(MESH_PIN_TABLE) tsd_top=$(MESH_PIN_DIR)/bad_input.lef > /dev/null
 
 
 # HAND-OFF CONSTRAINTS
@@ -87,12 +95,15 @@ mesh-pin-table-bad-input:
 # database with that corner loaded, and its read-back: each level, mode and
 # corner timed once with the project's SDC as sign-off reads it and once with
 # the hand-off SDC alone, port by port. The sessions run one after the other.
+# HANDOFF_SDC_LEVELS chooses the levels, and TOP_FINAL_VARIANT the top.
 HANDOFF_SDC_THREADS ?= 4
-HANDOFF_SDC_CHECK_DIR ?= $(HANDOFF_ROOT)/build/handoff-sdc
+HANDOFF_SDC_CHECK_DIR ?= $(HANDOFF_ROOT)/build/handoff-sdc$(TOP_OUTLINE_SUFFIX)
+HANDOFF_SDC_LEVELS ?= tsd_top tsd_slice
 HANDOFF_SDC_MODES = func shift
 HANDOFF_SDC_CORNERS = slow fast
-HANDOFF_SDC_FILES = $(foreach level,tsd_top tsd_slice,$(foreach mode,$(HANDOFF_SDC_MODES),\
-  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_DIR)/$(level)/$(level)_$(mode)_$(corner).sdc)))
+handoff_level_dir = $(if $(filter tsd_top,$(1)),$(TOP_HANDOFF_DIR),$(HANDOFF_DIR)/$(1))
+HANDOFF_SDC_FILES = $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),\
+  $(foreach corner,$(HANDOFF_SDC_CORNERS),$(call handoff_level_dir,$(level))/$(level)_$(mode)_$(corner).sdc)))
 HANDOFF_SDC_SESSION = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 HANDOFF_SLICE_VIEWS=$(TOP_VIEWS_DIR)
 handoff_results = $(if $(filter tsd_top,$(1)),$(TOP_FINAL_RESULTS),$(SLICE_RESULTS))
 
@@ -114,7 +125,7 @@ endef
 
 HANDOFF_SDC_SCRIPTS = $(HANDOFF_ROOT)/scripts/handoff_sdc.tcl $(HANDOFF_ROOT)/scripts/routed_timing.tcl
 
-$(HANDOFF_DIR)/tsd_top/tsd_top_%.sdc: $(HANDOFF_ROOT)/constraints/tsd_top.sdc $(TOP_FINAL_RESULTS)/6_final.odb \
+$(TOP_HANDOFF_DIR)/tsd_top_%.sdc: $(HANDOFF_ROOT)/constraints/tsd_top.sdc $(TOP_FINAL_RESULTS)/6_final.odb \
   $(TOP_FINAL_RESULTS)/6_final.spef $(HANDOFF_SDC_SCRIPTS)
 	$(call handoff_sdc,tsd_top,$*,$@)
 
@@ -127,7 +138,7 @@ $(HANDOFF_DIR)/tsd_slice/tsd_slice_%.sdc: $(HANDOFF_ROOT)/constraints/tsd_slice.
 HANDOFF_CASE_LEVEL ?= tsd_slice
 HANDOFF_CASE_MODE ?= func
 HANDOFF_CASE_CORNER ?= slow
-HANDOFF_CASE_SDC ?= $(HANDOFF_DIR)/$(HANDOFF_CASE_LEVEL)/$(HANDOFF_CASE_LEVEL)_$(HANDOFF_CASE_MODE)_$(HANDOFF_CASE_CORNER).sdc
+HANDOFF_CASE_SDC ?= $(call handoff_level_dir,$(HANDOFF_CASE_LEVEL))/$(HANDOFF_CASE_LEVEL)_$(HANDOFF_CASE_MODE)_$(HANDOFF_CASE_CORNER).sdc
 HANDOFF_CASE_DIR ?= $(HANDOFF_SDC_CHECK_DIR)
 HANDOFF_CASE = $(HANDOFF_CASE_DIR)/$(HANDOFF_CASE_LEVEL)_$(HANDOFF_CASE_MODE)_$(HANDOFF_CASE_CORNER)
 
@@ -154,7 +165,7 @@ check-handoff-sdc-case:
 # Every case runs, and the target fails after the last if any failed.
 check-handoff-sdc: $(HANDOFF_SDC_FILES)
 	mkdir -p $(HANDOFF_SDC_CHECK_DIR)
-	status=0; for level in tsd_top tsd_slice; do for mode in $(HANDOFF_SDC_MODES); do \
+	status=0; for level in $(HANDOFF_SDC_LEVELS); do for mode in $(HANDOFF_SDC_MODES); do \
 	  for corner in $(HANDOFF_SDC_CORNERS); do \
 	    $(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/Makefile check-handoff-sdc-case HANDOFF_CASE_LEVEL=$$level \
 	      HANDOFF_CASE_MODE=$$mode HANDOFF_CASE_CORNER=$$corner > $(HANDOFF_SDC_CHECK_DIR)/$${level}_$${mode}_$$corner.out 2>&1 \
@@ -173,3 +184,27 @@ check-handoff-sdc-damaged: $(HANDOFF_DIR)/tsd_slice/tsd_slice_func_slow.sdc
 	$(MAKE) --no-print-directory -f $(HANDOFF_ROOT)/Makefile check-handoff-sdc-case HANDOFF_CASE_LEVEL=tsd_slice \
 	  HANDOFF_CASE_MODE=func HANDOFF_CASE_CORNER=slow HANDOFF_CASE_SDC=$(HANDOFF_SDC_CHECK_DIR)/damaged/tsd_slice_func_slow.sdc \
 	  HANDOFF_CASE_DIR=$(HANDOFF_SDC_CHECK_DIR)/damaged
+
+# HAND-OFF OF EACH LEVEL
+# handoff-top writes and checks the top that TOP_FINAL_VARIANT names: eco1 is release 1.1 in
+# build/handoff/tsd_top, compact the compact top in build/handoff/tsd_top_compact.
+.PHONY: handoff-slice handoff-top
+
+handoff-slice: slice-views
+	mkdir -p $(HANDOFF_DIR)/tsd_slice
+	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF_DIR)/tsd_slice/tsd_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF_DIR)/tsd_slice/tsd_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF_DIR)/tsd_slice/tsd_slice.spef
+	cp $(SLICE_RESULTS)/scan_chains.txt $(HANDOFF_DIR)/tsd_slice/scan_chains.txt
+	cp $(SLICE_VIEWS_DIR)/tsd_slice.lef $(SLICE_VIEWS_DIR)/tsd_slice_*.lib $(HANDOFF_DIR)/tsd_slice/
+	$(MAKE) -f $(HANDOFF_ROOT)/Makefile handoff-sdc check-handoff-sdc HANDOFF_SDC_LEVELS=tsd_slice
+
+handoff-top: top-views
+	mkdir -p $(TOP_HANDOFF_DIR)
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_HANDOFF_DIR)/tsd_top.gds
+	cp $(TOP_FINAL_RESULTS)/6_final.v $(TOP_HANDOFF_DIR)/tsd_top.v
+	cp $(TOP_FINAL_RESULTS)/6_final.spef $(TOP_HANDOFF_DIR)/tsd_top.spef
+	cp $(TOP_FINAL_RESULTS)/scan_chains.txt $(TOP_HANDOFF_DIR)/scan_chains.txt
+	$(MAKE) -f $(HANDOFF_ROOT)/Makefile handoff-sdc check-handoff-sdc HANDOFF_SDC_LEVELS=tsd_top
+	$(MAKE) -f $(HANDOFF_ROOT)/Makefile check-top-model
+	$(MAKE) -f $(HANDOFF_ROOT)/Makefile check-top-model-driven
