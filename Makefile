@@ -15,7 +15,8 @@ include $(ROOT)/flow/handoff.mk
 include $(ROOT)/eco/eco.mk
 -include $(ROOT)/model/model.mk
 
-.PHONY: help ci ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan ci-floorplan-top signoff views
+.PHONY: help ci ci-function ci-slice-flow ci-equivalence ci-early ci-early-compact ci-floorplan ci-floorplan-top \
+  ci-floorplan-compact-damaged signoff views
 
 help:
 	@echo "make ci        the checks that run on every landing (see README)"
@@ -50,10 +51,40 @@ ci-floorplan: slice-ci
 	python3 $(ROOT)/scripts/check_floorplan.py --layout $(SLICE_RESULTS)/3_3_place_gp.def \
 	  --config $(ROOT)/flow/slice/config.mk --chains $(SLICE_RESULTS)/scan_chains.txt
 
-ci-floorplan-top: top-ci-early
-	python3 $(ROOT)/scripts/check_floorplan.py --level top --layout $(TOP_EARLY_INPUT) \
-	  --config $(ROOT)/flow/top/config.mk --chains $(TOP_RESULTS)/scan_chains.txt \
-	  --slice-lef $(TOP_SLICE_LEF) --slice-chains $(TOP_SLICE_RESULTS)/scan_chains.txt
+# The compact top, placed as the variant compact, beside release 1.1's outline of the base variant.
+TOP_COMPACT_RESULTS = $(TOP_WORK)/results/asap7/tsd_top/compact
+
+$(TOP_COMPACT_RESULTS)/3_place.def: top-compact-place
+
+.PHONY: top-compact-place
+top-compact-place:
+	$(MAKE) -f $(ROOT)/Makefile top-ci-early TOP_VARIANT=compact
+
+ci-early-compact: $(TOP_COMPACT_RESULTS)/3_place.def
+	$(SIGNOFF) run signoff/tsd_top_compact.toml --early $< -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top-compact-early
+
+# Each outline is checked with its own bounds, and the compact's pins against release 1.1's.
+FLOORPLAN_TOP = python3 $(ROOT)/scripts/check_floorplan.py --level top --config $(ROOT)/flow/top/config.mk \
+  --slice-lef $(TOP_SLICE_LEF) --slice-chains $(TOP_SLICE_RESULTS)/scan_chains.txt
+
+ci-floorplan-top: top-ci-early $(TOP_COMPACT_RESULTS)/3_place.def
+	status=0; \
+	$(FLOORPLAN_TOP) --set FLOW_VARIANT=$(TOP_VARIANT) --layout $(TOP_EARLY_INPUT) --chains $(TOP_RESULTS)/scan_chains.txt \
+	  || status=1; \
+	$(FLOORPLAN_TOP) --set FLOW_VARIANT=compact --set TOP_COMPACT_SPINE=$(TOP_COMPACT_SPINE) \
+	  --layout $(TOP_COMPACT_RESULTS)/3_place.def --chains $(TOP_COMPACT_RESULTS)/scan_chains.txt \
+	  --reference $(TOP_EARLY_INPUT) || status=1; \
+	exit $$status
+
+# The compact's check on a copy of its placement with mc0_valid one M7 track (0.064 um) further from the
+# notch's inner corner, still on its edge, layer and track. This target is expected to fail.
+ci-floorplan-compact-damaged: $(TOP_COMPACT_RESULTS)/3_place.def
+	mkdir -p $(BUILD)/ci
+	awk '/^    - mc0_valid \+ NET mc0_valid /{pin = 1} pin && /\+ FIXED \( /{$$4 += 64; pin = 0} {print}' $< \
+	  > $(BUILD)/ci/bad_compact_pins.def
+	! cmp -s $< $(BUILD)/ci/bad_compact_pins.def
+	$(FLOORPLAN_TOP) --set FLOW_VARIANT=compact --set TOP_COMPACT_SPINE=$(TOP_COMPACT_SPINE) \
+	  --layout $(BUILD)/ci/bad_compact_pins.def --chains $(TOP_COMPACT_RESULTS)/scan_chains.txt --reference $(TOP_EARLY_INPUT)
 
 # SLICE VIEWS
 # The top is synthesized and timed against these. A clean checkout writes

@@ -22,11 +22,19 @@ floorplan_rejects_bad_top() {
   local results=build/flow-top/results/asap7/tsd_top/base
   sed '/^    - req0_valid + NET req0_valid/,/;/s/FIXED ( -\?[0-9]* /FIXED ( 100 /' "$results/3_place.def" > build/ci/bad_top_pins.def
   if python3 scripts/check_floorplan.py --level top --layout build/ci/bad_top_pins.def --config flow/top/config.mk \
-    --chains "$results/scan_chains.txt" --slice-lef build/views/tsd_slice.lef \
+    --set FLOW_VARIANT=base --chains "$results/scan_chains.txt" --slice-lef build/views/tsd_slice.lef \
     --slice-chains build/flow-slice/results/asap7/tsd_slice/base/scan_chains.txt > build/ci/bad_top_pins.out; then
     return 1
   fi
   grep '^FAIL  pins_mesh_left' build/ci/bad_top_pins.out
+}
+
+# The compact top's check must reject a layout with one mesh pin a track further from the notch's corner.
+floorplan_rejects_bad_compact() {
+  if make ci-floorplan-compact-damaged SLICE_VIEWS_STAGE=3_place > build/ci/bad_compact_pins.out 2>&1; then
+    return 1
+  fi
+  grep '^FAIL  pins_mesh_offsets' build/ci/bad_compact_pins.out && test "$(grep -c '^FAIL' build/ci/bad_compact_pins.out)" = 1
 }
 
 # The proof must fail on a netlist with one AND gate turned into an OR gate.
@@ -48,14 +56,39 @@ validate_configurations() {
 }
 
 step configurations validate_configurations
-step function make ci-function
+
+# FUNCTION
+# The function checks read the RTL and the benches alone, so they run beside the layouts' steps. The
+# background shell leaves its counts in a file, which is added in once it has ended.
+rm -f build/ci/function.counts
+(
+  passed=0 failed=0 failures=()
+  step function make ci-function
+  echo "$passed $failed ${failures[*]}" > build/ci/function.counts
+) &
+function_checks=$!
+
+# LAYOUTS
 step slice_flow make ci-slice-flow
 step equivalence make ci-equivalence
 step early make ci-early SLICE_VIEWS_STAGE=3_place
+step early_compact make ci-early-compact SLICE_VIEWS_STAGE=3_place
 step floorplan make ci-floorplan
 step floorplan_top make ci-floorplan-top SLICE_VIEWS_STAGE=3_place
 step floorplan_bad_input floorplan_rejects_bad_layout
 step floorplan_top_bad_input floorplan_rejects_bad_top
+step floorplan_compact_bad_input floorplan_rejects_bad_compact
 step equivalence_bad_input equivalence_rejects_bad_netlist
+
+wait "$function_checks"
+if read -r function_passed function_failed function_failures < build/ci/function.counts; then
+  passed=$((passed + function_passed))
+  failed=$((failed + function_failed))
+  failures+=($function_failures)
+else
+  failed=$((failed + 1))
+  failures+=(function)
+  echo "FAIL  function (the background checks left no counts)"
+fi
 
 summary
