@@ -19,7 +19,8 @@ TOP_SLICE_FAST_LIB ?= $(TOP_VIEWS_DIR)/tsd_slice_fast.lib
 TOP_COMPACT_SPINE ?= 90.24
 # Width of the cell-free lane for the mesh wires along the compact spine's right edge (flow/top/partitions.tcl).
 TOP_COMPACT_LANE ?= 10.368
-TOP_COMPACT_DENSITY ?= 0.50
+TOP_COMPACT_DENSITY ?= 0.40
+TOP_COMPACT_RC_TARGET ?= 0.9
 # Synthesis is the same for every variant: base's netlist, which the other layouts copy.
 TOP_SYNTH_DIR = $(TOP_WORK)/synth/base
 TOP_BASE_RESULTS = $(TOP_WORK)/results/asap7/tsd_top/base
@@ -37,7 +38,7 @@ top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(1) \
   NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(TOP_DONT_USE)" SYNTH_NETLIST_FILES=$(TOP_NETLIST) \
   TOP_COMPACT_SPINE=$(TOP_COMPACT_SPINE) TOP_COMPACT_LANE=$(TOP_COMPACT_LANE) \
-  TOP_COMPACT_DENSITY=$(TOP_COMPACT_DENSITY) \
+  TOP_COMPACT_DENSITY=$(TOP_COMPACT_DENSITY) TOP_COMPACT_RC_TARGET=$(TOP_COMPACT_RC_TARGET) \
   TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_SLOW_LIB=$(TOP_SLICE_SLOW_LIB) TOP_SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_FLOW = $(call top_flow,$(TOP_VARIANT))
@@ -53,7 +54,7 @@ TOP_FINAL_COMPACT = $(filter compact%,$(TOP_FINAL_VARIANT))
 TOP_OUTLINE_SUFFIX = $(if $(TOP_FINAL_COMPACT),_compact)
 
 .PHONY: top-synth top-floorplan top-place top-ci-early top-timing top-congestion top-ir top-floorplan-image top-placed-image \
-  top-cts top-grt top-route top-final top-flat-timing top-targets top-routed-image top-eco-image top-views top-signoff
+  top-cts top-grt top-route top-final top-flat-timing top-flat-timing-bad-input top-targets top-routed-image top-eco-image top-views top-signoff
 
 # SYNTHESIS
 # The partitions stay tsd_slice instances, timed by their slow view.
@@ -192,7 +193,7 @@ TOP_POWER_SOURCES_NEW = $(TOP_REPORTS)/6_final/tsd_top_power.toml
 
 $(TOP_POWER_SOURCES_NEW): $(TOP_RESULTS)/6_final.odb
 	$(MAKE) -f $(TOP_ROOT)/Makefile top-ir TOP_IR_STAGE=6_final TOP_VARIANT=$(TOP_VARIANT) > $(TOP_REPORTS)/top_ir_6_final.out
-	{ echo "# Written by make top-power-sources TOP_VARIANT=$(TOP_VARIANT) (flow/top/ir.tcl on the routed top):"; \
+	{ echo "# Written by make top-power-sources (flow/top/ir.tcl on this outline's routed top):"; \
 	  echo "# the bumps of the power grid document, spread over each bump's pad on the M9 straps of its own net."; \
 	  echo "[power]"; cat $(TOP_REPORTS)/6_final/power_sources.toml; } > $@
 
@@ -238,6 +239,20 @@ top-flat-timing:
 	    $(TOP_ROOT)/scripts/flat_timing.tcl > $(TOP_FLAT_DIR)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -h '^flat_timing' $(TOP_FLAT_DIR)/flat_$${mode}_$$corner.log; \
 	done; done; exit $$status
+
+# Seen to fail: the scan inputs' minimum delay at the top is moved 300 ps early, so the slices' scan_in
+# arrive before the mean clock arrival. One session must end in FAIL with an early OVER line.
+TOP_FLAT_BAD_DIR ?= $(TOP_ROOT)/build/flat_timing_bad_input
+top-flat-timing-bad-input:
+	mkdir -p $(TOP_FLAT_BAD_DIR)
+	sed 's/-min 0 \$$core_scan_in$$/-min -300 $$core_scan_in/' $(TOP_SDC) > $(TOP_FLAT_BAD_DIR)/tsd_top.sdc
+	! cmp -s $(TOP_SDC) $(TOP_FLAT_BAD_DIR)/tsd_top.sdc
+	! $(TOP_FLAT) TOP_SDC=$(TOP_FLAT_BAD_DIR)/tsd_top.sdc TOP_FLAT_DIR=$(TOP_FLAT_BAD_DIR) TOP_FLAT_CORNER=fast \
+	  TOP_FLAT_MODE=func $(OPENROAD_EXE) -exit -no_init -threads $(TOP_THREADS) $(TOP_ROOT)/scripts/flat_timing.tcl \
+	  > $(TOP_FLAT_BAD_DIR)/flat_func_fast.log 2>&1
+	grep -h '^flat_timing' $(TOP_FLAT_BAD_DIR)/flat_func_fast.log | grep -E ' early -?[0-9.]+ ps of [0-9]+ OVER|FAIL'
+	grep -qE ' early -?[0-9.]+ ps of [0-9]+ OVER' $(TOP_FLAT_BAD_DIR)/flat_func_fast.log
+	grep -q 'FAIL, [0-9]* misses' $(TOP_FLAT_BAD_DIR)/flat_func_fast.log
 
 # TARGETS
 # Skew and insertion through both levels, with the slice's own tree from its own layout, Vt share,
