@@ -5,9 +5,10 @@ HANDOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 # hand-off model alone in a wrapper, and the port slacks are compared by group. The tolerance is the
 # top's smallest hold margin in sign-off (FF), the largest model error that cannot turn a met hold
 # check at the top into a missed one. check-top-model compares the arcs as the model was written,
-# from the SDC without its driving cell. check-top-model-driven keeps the BUFx4 driver on both sides
-# and fails at SS, because the model gives the driver the whole port net as a lumped pin load
-# (run record top-11-model).
+# from the SDC without its driving cell. check-top-model-driven keeps the BUFx4 driver on both sides.
+# It failed at SS on release 1.0, where the model gave the driver the whole port net as a lumped pin
+# load (run record top-11-model), and passes on both tops now that every long mesh input is buffered
+# at its pin.
 TOP_MODEL_DIR ?= $(HANDOFF_ROOT)/build/top-model$(TOP_OUTLINE_SUFFIX)
 TOP_MODEL_VIEWS ?= $(TOP_HANDOFF_DIR)
 TOP_MODEL_CORNERS ?= slow fast
