@@ -25,9 +25,10 @@ CLOCKS_AND_RESETS = {"core_clk", "fab_clk", "core_rst_n", "fab_rst_n"}
 SLICE = "tsd_slice"
 GRID = 0.192  # common pitch of the partition pin tracks and the spine's vertical tracks
 
-# Spine widths in um
+# Spine widths in um. The compact spine is no narrower than release 1.1's 2,196 wires at the hub's cut
+# need on half-density M3, M5 and M7 tracks, and no wider than they need on M5 alone.
 RELEASE_SPINE = 129.6  # least, release 1.1's outline
-COMPACT_SPINE = (90.24, 103.68)
+COMPACT_SPINE = (88.896, 103.68)
 
 SLICE_SETTINGS = ("MACRO_PLACE_HALO", "MAX_ROUTING_LAYER")
 TOP_SETTINGS = ("TOP_OUTLINE", "TOP_SPINE_WIDTH", "DIE_AREA", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "MAX_ROUTING_LAYER",
