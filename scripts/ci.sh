@@ -45,12 +45,13 @@ equivalence_rejects_bad_netlist() {
   grep 'NOT-EQUIVALENT' build/equivalence/damaged/equivalence.log
 }
 
-# Every sign-off configuration, ECO 1's too, must be readable. A shared part
-# (*_common.toml) is read through the configurations that include it.
+# Every sign-off configuration, ECO 1's and the compact top's too, must be
+# readable. A shared part (*_common.toml, and each outline's feed points in
+# *_power.toml) is read through the configurations that include it.
 validate_configurations() {
   local file
   for file in signoff/*.toml; do
-    case $file in *_common.toml) continue ;; esac
+    case $file in *_common.toml | *_power.toml) continue ;; esac
     signoff validate "$file" || return 1
   done
 }
