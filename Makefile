@@ -15,13 +15,14 @@ include $(ROOT)/flow/handoff.mk
 include $(ROOT)/eco/eco.mk
 -include $(ROOT)/model/model.mk
 
-.PHONY: help ci ci-function ci-slice-flow ci-equivalence ci-early ci-floorplan ci-floorplan-top signoff views
+.PHONY: help ci ci-function ci-slice-flow ci-equivalence ci-early ci-early-compact ci-floorplan ci-floorplan-top \
+  ci-floorplan-compact-damaged signoff views
 
 help:
 	@echo "make ci        the checks that run on every landing (see README)"
 	@echo "make model     the Murphi protocol models"
 	@echo "make signoff   both levels from a clean checkout to GDS, then sign-off"
-	@echo "make views     the hand-off views of both levels in build/handoff"
+	@echo "make views     the hand-off views of the slice and of both tops in build/handoff"
 	@echo "make check-top-model  the top's timing model against the routed top, mesh ports"
 
 # CI
@@ -50,10 +51,40 @@ ci-floorplan: slice-ci
 	python3 $(ROOT)/scripts/check_floorplan.py --layout $(SLICE_RESULTS)/3_3_place_gp.def \
 	  --config $(ROOT)/flow/slice/config.mk --chains $(SLICE_RESULTS)/scan_chains.txt
 
-ci-floorplan-top: top-ci-early
-	python3 $(ROOT)/scripts/check_floorplan.py --level top --layout $(TOP_EARLY_INPUT) \
-	  --config $(ROOT)/flow/top/config.mk --chains $(TOP_RESULTS)/scan_chains.txt \
-	  --slice-lef $(TOP_SLICE_LEF) --slice-chains $(TOP_SLICE_RESULTS)/scan_chains.txt
+# The compact top, placed as the variant compact, beside release 1.1's outline of the base variant.
+TOP_COMPACT_RESULTS = $(TOP_WORK)/results/asap7/tsd_top/compact
+
+$(TOP_COMPACT_RESULTS)/3_place.def: top-compact-place
+
+.PHONY: top-compact-place
+top-compact-place:
+	$(MAKE) -f $(ROOT)/Makefile top-ci-early TOP_VARIANT=compact
+
+ci-early-compact: $(TOP_COMPACT_RESULTS)/3_place.def
+	$(SIGNOFF) run signoff/tsd_top_compact.toml --early $< -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top-compact-early
+
+# Each outline is checked with its own bounds, and the compact's pins against release 1.1's.
+FLOORPLAN_TOP = python3 $(ROOT)/scripts/check_floorplan.py --level top --config $(ROOT)/flow/top/config.mk \
+  --slice-lef $(TOP_SLICE_LEF) --slice-chains $(TOP_SLICE_RESULTS)/scan_chains.txt
+
+ci-floorplan-top: top-ci-early $(TOP_COMPACT_RESULTS)/3_place.def
+	status=0; \
+	$(FLOORPLAN_TOP) --set FLOW_VARIANT=$(TOP_VARIANT) --layout $(TOP_EARLY_INPUT) --chains $(TOP_RESULTS)/scan_chains.txt \
+	  || status=1; \
+	$(FLOORPLAN_TOP) --set FLOW_VARIANT=compact --set TOP_COMPACT_SPINE=$(TOP_COMPACT_SPINE) \
+	  --layout $(TOP_COMPACT_RESULTS)/3_place.def --chains $(TOP_COMPACT_RESULTS)/scan_chains.txt \
+	  --reference $(TOP_EARLY_INPUT) || status=1; \
+	exit $$status
+
+# The compact's check on a copy of its placement with mc0_valid one M7 track (0.064 um) further from the
+# notch's inner corner, still on its edge, layer and track. This target is expected to fail.
+ci-floorplan-compact-damaged: $(TOP_COMPACT_RESULTS)/3_place.def
+	mkdir -p $(BUILD)/ci
+	awk '/^    - mc0_valid \+ NET mc0_valid /{pin = 1} pin && /\+ FIXED \( /{$$4 += 64; pin = 0} {print}' $< \
+	  > $(BUILD)/ci/bad_compact_pins.def
+	! cmp -s $< $(BUILD)/ci/bad_compact_pins.def
+	$(FLOORPLAN_TOP) --set FLOW_VARIANT=compact --set TOP_COMPACT_SPINE=$(TOP_COMPACT_SPINE) \
+	  --layout $(BUILD)/ci/bad_compact_pins.def --chains $(TOP_COMPACT_RESULTS)/scan_chains.txt --reference $(TOP_EARLY_INPUT)
 
 # SLICE VIEWS
 # The top is synthesized and timed against these. A clean checkout writes
@@ -72,8 +103,11 @@ signoff:
 
 # HAND-OFF VIEWS
 # GDS, abstract, a timing model a corner, netlist, parasitics, chain order
-# and stand-alone constraints of each level, from its routed database. Each
-# view's own check runs on it, and once on a damaged copy, where it must fail.
+# and stand-alone constraints of the slice and of both tops, release 1.1
+# (ECO 1's database) and the compact top, each from its routed database.
+# Each view's own check runs on every level, and once on a damaged copy of
+# release 1.1's or the slice's, where it must fail. The flat timing of each
+# top comes from make signoff.
 
 # $(call must_fail,TARGET,WORDS): TARGET fails, and its log holds WORDS.
 must_fail = if $(MAKE) -f $(ROOT)/Makefile $(1) > $(BUILD)/handoff-$(1).log 2>&1; then \
@@ -81,22 +115,19 @@ must_fail = if $(MAKE) -f $(ROOT)/Makefile $(1) > $(BUILD)/handoff-$(1).log 2>&1
   grep -q '$(2)' $(BUILD)/handoff-$(1).log || { tail -5 $(BUILD)/handoff-$(1).log; exit 1; }; \
   echo "views: $(1) failed on its damaged input, as it must"
 
-views: slice-views top-views
-	mkdir -p $(HANDOFF_DIR)/tsd_slice $(HANDOFF_DIR)/tsd_top
-	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF_DIR)/tsd_slice/tsd_slice.gds
-	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF_DIR)/tsd_slice/tsd_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF_DIR)/tsd_slice/tsd_slice.spef
-	cp $(SLICE_RESULTS)/scan_chains.txt $(HANDOFF_DIR)/tsd_slice/scan_chains.txt
-	cp $(SLICE_VIEWS_DIR)/tsd_slice.lef $(SLICE_VIEWS_DIR)/tsd_slice_*.lib $(HANDOFF_DIR)/tsd_slice/
-	cp $(TOP_FINAL_RESULTS)/6_final.gds $(HANDOFF_DIR)/tsd_top/tsd_top.gds
-	cp $(TOP_FINAL_RESULTS)/6_final.v $(HANDOFF_DIR)/tsd_top/tsd_top.v
-	cp $(TOP_FINAL_RESULTS)/6_final.spef $(HANDOFF_DIR)/tsd_top/tsd_top.spef
-	cp $(TOP_FINAL_RESULTS)/scan_chains.txt $(HANDOFF_DIR)/tsd_top/scan_chains.txt
-	$(MAKE) -f $(ROOT)/Makefile handoff-sdc check-handoff-sdc
+HANDOFF_FOLDERS = tsd_slice tsd_top tsd_top_compact flat_timing flat_timing_compact
+
+views:
+	$(MAKE) -f $(ROOT)/Makefile handoff-slice
+	$(MAKE) -f $(ROOT)/Makefile handoff-top TOP_FINAL_VARIANT=eco1
+	$(MAKE) -f $(ROOT)/Makefile handoff-top TOP_FINAL_VARIANT=compact
 	@$(call must_fail,check-handoff-sdc-damaged,differ by more than 1 ps)
-	$(MAKE) -f $(ROOT)/Makefile check-top-model
 	@$(call must_fail,check-top-model-bad,FAIL over tolerance)
+	@$(call must_fail,check-top-model-driven-bad,FAIL over tolerance)
 	$(MAKE) -f $(ROOT)/Makefile mesh-pin-table
 	@$(call must_fail,mesh-pin-table-bad-input,does not end on an inner edge of the notch)
-	cd $(HANDOFF_DIR) && find tsd_slice tsd_top flat_timing -type f | sort | xargs sha256sum > MANIFEST
-	cd $(HANDOFF_DIR) && ls -l tsd_slice tsd_top
+	cd $(HANDOFF_DIR) && for folder in $(HANDOFF_FOLDERS); do \
+	  test -n "$$(ls -A $$folder 2>/dev/null)" || { echo "views: $(HANDOFF_DIR)/$$folder is missing or empty"; exit 1; }; \
+	done
+	cd $(HANDOFF_DIR) && find $(HANDOFF_FOLDERS) -type f | sort | xargs sha256sum > MANIFEST
+	cd $(HANDOFF_DIR) && ls -l tsd_slice tsd_top tsd_top_compact
