@@ -59,14 +59,8 @@ validate_configurations() {
 step configurations validate_configurations
 
 # FUNCTION
-# The function checks read the RTL and the benches alone, so they run beside the layouts' steps. The
-# background shell leaves its counts in a file, which is added in once it has ended.
-rm -f build/ci/function.counts
-(
-  passed=0 failed=0 failures=()
-  step function make ci-function
-  echo "$passed $failed ${failures[*]}" > build/ci/function.counts
-) &
+# The function checks read the RTL and the benches alone, so they run beside the layouts' steps.
+group function step function make ci-function
 function_checks=$!
 
 # LAYOUTS
@@ -81,15 +75,6 @@ step floorplan_top_bad_input floorplan_rejects_bad_top
 step floorplan_compact_bad_input floorplan_rejects_bad_compact
 step equivalence_bad_input equivalence_rejects_bad_netlist
 
-wait "$function_checks"
-if read -r function_passed function_failed function_failures < build/ci/function.counts; then
-  passed=$((passed + function_passed))
-  failed=$((failed + function_failed))
-  failures+=($function_failures)
-else
-  failed=$((failed + 1))
-  failures+=(function)
-  echo "FAIL  function (the background checks left no counts)"
-fi
+collect "$function_checks" function
 
 summary

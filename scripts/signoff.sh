@@ -16,35 +16,6 @@ build() {
   step "$@" || { wait; summary; exit 1; }
 }
 
-# A group of checks in the background. It leaves its counts in a file, which
-# collect adds to this shell's.
-group() {
-  local name=$1
-  shift
-  rm -f "$STEP_LOGS/$name.counts"
-  (
-    passed=0 failed=0 failures=()
-    "$@"
-    echo "$passed $failed ${failures[*]}" > "$STEP_LOGS/$name.counts"
-  ) &
-}
-
-collect() {
-  wait "$1"
-  local counts
-  if ! counts=$(cat "$STEP_LOGS/$2.counts" 2>/dev/null); then
-    failed=$((failed + 1))
-    failures+=("$2")
-    echo "FAIL  $2 (the group left no counts)"
-    return
-  fi
-  set -- $counts
-  passed=$((passed + $1))
-  failed=$((failed + $2))
-  shift 2
-  failures+=("$@")
-}
-
 slice_checks() {
   step slice_signoff make slice-signoff SLICE_THREADS="$check_threads" \
     SLICE_SIGNOFF_ARGS="--out build/signoff/tsd_slice $record $release"

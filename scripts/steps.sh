@@ -20,6 +20,35 @@ step() {
   fi
 }
 
+# A group of checks in the background. It leaves its counts in a file, which
+# collect adds to this shell's.
+group() {
+  local name=$1
+  shift
+  rm -f "$STEP_LOGS/$name.counts"
+  (
+    passed=0 failed=0 failures=()
+    "$@"
+    echo "$passed $failed ${failures[*]}" > "$STEP_LOGS/$name.counts"
+  ) &
+}
+
+collect() {
+  wait "$1"
+  local counts
+  if ! counts=$(cat "$STEP_LOGS/$2.counts" 2>/dev/null); then
+    failed=$((failed + 1))
+    failures+=("$2")
+    echo "FAIL  $2 (the group left no counts)"
+    return
+  fi
+  set -- $counts
+  passed=$((passed + $1))
+  failed=$((failed + $2))
+  shift 2
+  failures+=("$@")
+}
+
 summary() {
   echo
   if ((failed)); then
