@@ -116,8 +116,13 @@ is kept in the README's results.
        repeater pins.
      - medium
      - A 130 um spine, M7 over the partitions as further margin, and power
-       via stacks kept out of its signal lanes (*Plan*, Spine).
-     - the top's global route, with no overflow in the spine
+       via stacks kept out of its signal lanes (*Plan*, Spine). Once the hub
+       stood in the middle of the spine, the wires were counted on release
+       1.1's routed top (2,196 at the busiest cut) and the compact outline's
+       spine was derived again from them with this finding's own margin of
+       1.30 tracks a wire (C1).
+     - the top's global route, with no overflow in the spine; ``make
+       spine-wires``; run record top-16-compact
    * - R10
      - Each SRAM at 3 mW on 702 um2 draws about 4.3 W/mm2, while a slice's
        own drop is about 0.2%. With a 1.5% share the top would exceed it over
@@ -319,3 +324,80 @@ its cases, and each changed the design, the bench or the flow as listed.
        clone of commit dce0c31 passed every step, with SIGNOFF PASS at both
        levels.
      - run record top-10-review, ``runs/signoff.csv``
+
+Review of the compact outline
+-----------------------------
+
+The plan's derivative with a narrower spine (*Plan*, sections Spine and
+Compact outline) was reviewed before it was built. Findings C1 to C5 are its
+cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - R9's margin is 1.30 tracks a wire, not 1.23. The 2,196 wires at the
+       hub's cut need 2,865 half-density tracks, 89 um, and M5 alone
+       carries 830 wires on 900 half-density tracks at 86.4 um before the
+       top's own straps, so the counted wires did not support an 86.4 um
+       spine.
+     - high
+     - The spine was chosen from 88.896 um (the 89 um of the counted wires
+       on the grid) to 103.68 um, narrowest first, at global route: no
+       overflow and no spine square above release 1.1's 97.3%, then no
+       marker after detailed routing. 88.896 um met them.
+     - run record top-16-compact (each candidate's global route and
+       congestion map, the compact top's detailed route); ``make
+       spine-wires`` on both tops
+   * - C2
+     - Both tops' configurations included one file of 4,252 feed points in
+       release 1.1's coordinates, 365 of them beyond x = 470 um. The mesh
+       pin table was in die x, so the compact's pins, further left, failed
+       it, and both builds wrote one hand-off folder. The CI floorplan check
+       required a spine of at least 129.6 um.
+     - high
+     - Every outline-dependent file exists once for each outline: feed
+       points written by ``make top-power-sources`` for each, floorplan
+       bounds, hand-off folder and flat timing. The mesh pin table gives
+       positions from the notch's inner corner.
+     - one clean-clone ``make signoff RELEASE=--release`` passing
+       ``tsd_slice``, ``tsd_top_eco1`` and ``tsd_top_compact``, then ``make
+       views`` of both tops (run record top-17-release)
+   * - C3
+     - The regular M7 pairs were anchored at the core's left edge and a
+       further pair sat over each column's centre line, which on the right
+       moves with the spine. At 93.504 um the centre-line VSS strap (380.672
+       to 381.216 um) overlaps a regular VDD strap (380.704 to 381.248 um),
+       and losing that pair raised the drop from 16.2 to 24.6 mV.
+     - medium
+     - On the compact outline the M7 pairs count from the column centre
+       lines, each column's lattice reaching to the spine's middle, with at
+       least half a pitch where the two meet (``flow/top/pdn.tcl``).
+     - sign-off ``ir`` and ``lvs`` of ``tsd_top_compact``
+   * - C4
+     - The hub's registers centre in band 2, but flat timing checked the
+       budgets of slices 0, 1, 6 and 7 on the late side only. A narrower
+       spine shortens links by up to 21.6 um, which moves early arrivals at
+       slices that were not checked.
+     - medium
+     - Every slice's budget is checked on both sides, late and early, for
+       all eight slices, and the pairs of all four bands are reported
+       (``scripts/flat_timing.tcl``).
+     - ``make top-flat-timing`` on both tops, both modes and corners; ``make
+       top-flat-timing-bad-input`` must fail
+   * - C5
+     - ECO 1 buffers the inputs with 70 um or more of routed port wire, and
+       the 70 to 80 um class was off by up to 7.1 ps against a 7.2 ps
+       tolerance. Before routing only an estimate exists, so a net estimated
+       at 66 um that routes 14 um longer keeps up to 10.9 ps of error.
+     - low
+     - Every timed mesh input of the compact top gets a
+       ``BUFx4_ASAP7_75t_L`` at its pin, placed by the flow before routing
+       (``flow/top/mesh_input_buffers.tcl``).
+     - ``make check-top-model-driven`` on the compact top at both corners

@@ -8,6 +8,27 @@ acknowledgment port and a completion port, all on ``core_clk``. Configuration
 and status are reached through an AHB-Lite slave on ``fab_clk``. Ports, words
 and registers are specified in *Interface specification*.
 
+The top is delivered in two outlines with the same logic, slices, pins and
+budgets (*Plan*, sections Outline and Compact outline). They differ only in
+the spine between the two columns of slices, so the notch and every mesh pin
+relative to the notch's inner corner are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - die (um)
+     - notch inner corner (um)
+     - hand-off folder
+   * - release 1.1
+     - 513.216 x 452.52
+     - (321.408, 30.24)
+     - ``build/handoff/tsd_top``
+   * - compact
+     - 472.512 x 452.52
+     - (280.704, 30.24)
+     - ``build/handoff/tsd_top_compact``
+
 Mesh stop
 ---------
 
@@ -175,9 +196,30 @@ the spine. The derivation and the pin counts are in *Plan*, Floorplan.
   outer edge lies on the die edge. The pins are placed every 0.096 um from
   0.5 um off the inner corner, each on the nearest track of its own layer, so
   the pitch between neighbours varies around 0.096 um.
+* The top-edge pins keep their order in both outlines and are centred on
+  the die: the clocks and resets at its middle, the AHB-Lite slave to their
+  left and scan to their right, on M5 and M7. Their centres, in x from the
+  die's lower left corner:
 
-The table is generated from the top's hand-off LEF, and ``make
-mesh-pin-table`` checks it against that LEF.
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - release 1.1 (um)
+     - compact (um)
+   * - ``fab_rst_n``, ``fab_clk``, ``core_clk``, ``core_rst_n``
+     - 256.208, 256.464, 256.720, 256.976
+     - 235.856, 236.112, 236.368, 236.624
+   * - AHB-Lite, 114 pins
+     - 232.912 to 254.604
+     - 212.560 to 234.252
+   * - ``scan_en``, ``scan_in``, ``scan_out``, 147 pins
+     - 258.588 to 286.620
+     - 238.236 to 266.268
+
+The table gives every position from the notch's inner corner, so one table
+holds for both outlines. It is generated from both tops' hand-off LEFs, and
+``make mesh-pin-table`` checks it against each of them.
 
 .. include:: mesh_pins.rst
 
@@ -217,12 +259,28 @@ the bumps. *Power grid of the top level* derives the grid.
   between the supplies every 4 um, so each supply has one strap every 8 um.
 * Bumps sit on a 40 um lattice of each supply, VDD at x = 4 + 40 i,
   y = 4 + 40 j and VSS at x = 24 + 40 i, y = 24 + 40 j (um, from the die's
-  lower left corner), 151 VDD and 138 VSS bumps outside the notch. Each
-  bump's pad is 16 um and lands on the M9 strap of its supply.
+  lower left corner). Each bump's pad is 16 um and lands on the M9 strap of
+  its supply.
 * Sign-off feeds the grid at points 3 um apart on the three M9 straps under
-  each pad's middle 12 um (2,182 points for VDD, 2,070 for VSS). The
-  chip's bump plan must keep these positions, or the drop must be computed
-  again.
+  each pad's middle 12 um. The chip's bump plan must keep these positions,
+  or the drop must be computed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - bumps outside the notch, VDD and VSS
+     - feed points, VDD and VSS
+     - file
+   * - release 1.1
+     - 151 and 138
+     - 2,182 and 2,070
+     - ``signoff/tsd_top_power.toml``
+   * - compact
+     - 139 and 127
+     - 2,005 and 1,855
+     - ``signoff/tsd_top_compact_power.toml``
+
 * The static drop limit of 2% is shared out as 1.6% for the top and 0.4%
   for a slice.
 
@@ -291,11 +349,12 @@ chain listings of both levels.
 Hand-off views
 --------------
 
-``make views`` writes the views of both levels from their routed databases
-into ``build/handoff``, a folder a level, with a ``MANIFEST`` of their
-checksums. The top's come from ECO 1's database (release 1.1); its pins,
-outline and abstract are release 1.0's, and its Liberty, netlist, SPEF, SDC
-and GDS are new.
+``make views`` writes the views of the slice and of both tops from their
+routed databases into ``build/handoff``, a folder each, with a ``MANIFEST``
+of their checksums. Release 1.1's top comes from ECO 1's database; its
+pins, outline and abstract are release 1.0's. The compact top has the same
+files in ``build/handoff/tsd_top_compact``, with its own outline and its own
+flat timing in ``build/handoff/flat_timing_compact``.
 
 .. list-table::
    :header-rows: 1
@@ -340,8 +399,8 @@ and GDS are new.
      - test
    * - ``flat_timing/``
      - flat timing of both levels with extracted parasitics, each mode and
-       corner, with the nearest and the farthest pair of slices in both
-       orientations (``make top-flat-timing``)
+       corner, with every slice's budget on the late and the early side and
+       the pairs of all four bands (``make top-flat-timing``)
      - accepting the budgets
    * - pin placement
      - the table above (``doc/mesh_pins.rst``), from ``tsd_top.lef``
@@ -381,8 +440,10 @@ ECO 1 (plan, section ECO 1) put a buffer at the pin of each mesh input with
 70 um or more of port wire, 126 in all, and with that driver on every input
 the model now agrees with the routed top within 4.3 ps at SS and 3.7 ps at
 FF (``make check-top-model-driven``, run record top-14-eco1), within the
-7.2 ps tolerance. No extra hold margin is needed at the mesh inputs beyond
-what the budgets give.
+7.2 ps tolerance. The compact top has such a buffer at every mesh input
+with a load, placed by the flow before routing, and its model agrees within
+1.0 ps with that driver (run record top-16-compact). No extra hold margin is
+needed at the mesh inputs beyond what the budgets give.
 
 Rebuilding the views
 --------------------

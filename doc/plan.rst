@@ -379,12 +379,38 @@ mesh stop. The chip team places the mesh stop first.
 All positions and sizes are multiples of 0.192 um, the common pitch of the
 M4 and M6 pin tracks and the M5 and M7 tracks along the spine.
 
-* width: 2 x 1.728 um (margins) + 2 x 190.08 um (partitions) + 129.6 um
-  (spine) = 513.216 um
+Two outlines are built from one checkout. They differ only in the spine
+between the columns (section Spine). Release 1.0's and 1.1's outline keeps
+the 129.6 um spine of the first plan, and the derivative ``compact`` has an
+88.896 um spine. The flow takes the spine width as its one setting
+(``TOP_COMPACT_SPINE`` in ``flow/top/top.mk`` for the compact outline) and
+derives the outline from it in ``flow/top/config.mk``. The floorplan, pin,
+power grid and clock scripts find every position by query of the database.
+
+* width: 2 x 1.728 um (margins) + 2 x 190.08 um (partitions) + the spine
 * height: 55.104 um foot + 4 x 95.04 um bands + 3 x 5.184 um channels +
   1.704 um margin = 452.52 um
-* notch: 191.808 x 30.24 um, under the right column
-* area: 513.216 x 452.52 - 191.808 x 30.24 = 226,440 um2
+* notch: 191.808 x 30.24 um, under the right column, with its inner corner
+  at x = 191.808 um + the spine, y = 30.24 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - spine (um)
+     - die (um)
+     - bounding box (um2)
+     - inside the L (um2)
+   * - release 1.1 (``base``, ``eco1``)
+     - 129.6
+     - 513.216 x 452.52
+     - 232,240.5
+     - 226,440.2
+   * - compact
+     - 88.896 (463 grid steps)
+     - 472.512 x 452.52
+     - 213,821.1 (7.9% less)
+     - 208,020.9
 
 All four pairs sit above the notch, so the spine stays straight and every
 pair is symmetric about it. This removes the jog that a pair beside the notch
@@ -435,14 +461,74 @@ and in MY.
 Spine
 ~~~~~
 
-The spine is sized from the wires that run down it, about 400 per slice and
-3,200 at its foot.
+The first plan sized the spine for about 400 wires per slice and 3,200 at
+its foot, with the hub in the foot.
 
 * Vertical tracks per um: 1 / 0.036 (M3) + 1 / 0.048 (M5) + 1 / 0.064 (M7) =
   27.8 + 20.8 + 15.6 = 64.2, or 32.1 at half density.
 * A 100 um spine gives 3,212 tracks, which leaves nothing for the top's power
   straps, via stacks, clock trunk and repeater pins.
-* A 130 um spine gives 4,175 tracks, about 975 (23%) above the signal count.
+* A 130 um spine gives 4,175 tracks, 1.30 tracks a wire for 3,200 wires
+  (review finding R9).
+
+Since the hub moved into the middle of the spine (section Foot, strip and
+notch), the wires of the upper and lower slices end in the hub, and only the
+718 mesh wires run on to the notch. ``make spine-wires``
+(``scripts/spine_wires.py``) counts, on a routed top, the vertical segments
+of top nets that cross a horizontal line through the spine, by layer. On
+release 1.1's routed top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut y (um)
+     - M3
+     - M5
+     - M7
+     - all
+   * - 40
+     - 113
+     - 146
+     - 88
+     - 347
+   * - 100
+     - 303
+     - 428
+     - 265
+     - 996
+   * - 160
+     - 626
+     - 627
+     - 410
+     - 1,663
+   * - 240 (the hub)
+     - 779
+     - 830
+     - 587
+     - 2,196
+   * - 320
+     - 306
+     - 424
+     - 290
+     - 1,020
+   * - 400
+     - 149
+     - 217
+     - 125
+     - 491
+
+With R9's own margin of 1.30 half-density tracks a wire, the busiest cut
+needs 2,196 x 1.30 / 32.12 = 88.88 um over M3, M5 and M7 together, 88.896 um
+on the grid. If M5 kept its 830 wires on its own tracks, it would need
+830 x 1.30 / 10.42 = 103.58 um, 103.68 um on the grid. The compact spine was
+therefore chosen between 88.896 and 103.68 um, narrowest first, at global
+route: no overflow, no square of the spine used above release 1.1's worst
+(97.3%), then no marker after detailed routing and placed timing met at SS.
+The narrowest, 88.896 um, met all of these once the hub was placed at a lower
+density with the placer's route target below its default (section Compact
+outline; run record top-16-compact). Its own routed top carries at most
+1,579 wires at a cut (y = 160 um), since the taller hub spreads its wires
+over more of the spine's height.
 
 M7 over the partitions is further margin. The power via stacks are kept out
 of its signal lanes.
@@ -478,6 +564,82 @@ The mesh ports sit on the notch's two inner edges.
 
 AHB-Lite, scan, clocks and resets sit on the top edge. The clocks and resets
 enter over the spine.
+
+Compact outline
+~~~~~~~~~~~~~~~
+
+The compact top uses release 1.1's slice as it is: the same netlist, layout,
+abstract, timing views and partition budgets, and the same top netlist. Band
+heights, channels, the foot, the strip and the notch are unchanged, and every
+mesh pin keeps its position relative to the notch's inner corner, so the mesh
+stop sees the same pins (``doc/mesh_pins.rst`` gives them from that corner).
+The top-edge pins keep their order and stay centred on the die. The flow
+variant is ``compact``, and the settings below apply to it alone.
+
+* Hub: the narrower spine makes the hub taller, and its own vertical wiring
+  filled the squares beside the mesh wires to 99% at global route. It is
+  placed at a density of 0.40 (0.50 on release 1.1's outline), and the
+  placer swells cells where its route estimate passes 0.9 of the capacity
+  rather than 1.0. Either change alone left squares at 99% (run record
+  top-16-compact).
+* Mesh lane: the mesh wires run down the spine's right edge from the hub to
+  the notch, where release 1.1's worst square was. A soft placement
+  blockage 10.368 um wide (one M7 pitch) keeps that edge free of the hub's
+  cells from the foot (y = 55.104 um) to the middle of the die (y =
+  226.26 um). Only the taps and about a hundred repair buffers of the mesh
+  wires stand in it.
+* Mesh inputs: every mesh input with a load gets a ``BUFx4_ASAP7_75t_L``,
+  the budgets' driver cell, at its pin before the first repair
+  (``flow/top/mesh_input_buffers.tcl``, review finding C5). The flow's own
+  port buffer of each of the 225 loaded inputs takes that cell and stands
+  fixed on the free sites nearest its pin, at most 2.1 um away, kept from
+  resizing and removal. The 70 reserved request bits have no load and no
+  buffer. The port nets are then a few microns long whatever the wire behind
+  the buffer routes to, so the timing model needs no rule on routed length.
+* Hold after routing: the mesh input paths come out of detailed routing
+  about 10 ps below the 15 ps margin that the repairs after the tree and
+  after global routing leave, since their long wires extract faster than
+  estimated. A hook after detailed routing (``flow/top/routed_hold.tcl``)
+  extracts the routed top, buffers every path within 12 ps, places only the
+  new buffers and routes only the nets they change. On the chosen outline
+  it added 457 buffers and took the worst hold from 5.1 to 14.6 ps.
+  Raising the flow's hold margin from 15 to 25 ps instead had added 10,336
+  hold buffers after the tree, against 887.
+* Power grid: the M7 pairs count from the column centre lines, each
+  column's lattice reaching to the middle of the spine, so that the
+  centre-line pairs belong to the lattice and no spine width can put a pair
+  of one supply on a regular pair of the other (review finding C3). Where
+  the two lattices meet, the pairs keep at least half a pitch (9.408 um at
+  88.896 um). Release 1.1's database keeps its grid, anchored at the core's
+  edge, on which no pair meets another.
+* Clock and scan: the clock trunk stands at the middle of the spine between
+  the partitions' clock pins, and the chains are stitched by location, both
+  derived again by the same scripts.
+
+What depends on the outline exists once for each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - release 1.1's outline
+     - compact outline
+   * - sign-off configuration
+     - ``signoff/tsd_top_eco1.toml``
+     - ``signoff/tsd_top_compact.toml``
+   * - sign-off feed points, written by ``make top-power-sources``
+     - ``signoff/tsd_top_power.toml``
+     - ``signoff/tsd_top_compact_power.toml``
+   * - hand-off folder
+     - ``build/handoff/tsd_top``
+     - ``build/handoff/tsd_top_compact``
+   * - flat timing
+     - ``build/handoff/flat_timing``
+     - ``build/handoff/flat_timing_compact``
+
+The floorplan check holds each placed top to its own outline's bounds, and
+the mesh pin table, which counts from the notch's inner corner, is one file
+for both.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -718,9 +880,10 @@ Budgets
 -------
 
 One set of partition port budgets holds for all eight copies. It is derived
-from the farthest band and checked by flat timing on the nearest and the
-farthest pair, in both orientations, every mode and both corners. The budgets
-and their derivation are in *Partition budgets*.
+from the farthest band and checked by flat timing on every slice, on the
+late side and the early side, in every mode and at both corners (review
+finding C4: band 2 is nearest the hub and band 3 nearest the notch). The
+budgets and their derivation are in *Partition budgets*.
 
 RTL freeze and outline
 ----------------------
@@ -889,6 +1052,6 @@ comparison (run record top-14-eco1):
 Sign-off judges the ECO with ``signoff/tsd_top_eco1.toml``, which includes
 the locked limits of ``tsd_top`` and freezes ports, pins, pin order,
 outline, clock tree, logic and placement against the start. Its goals are
-the ECO's targets: at most 126 cells added, and setup and hold slack no
-worse than release 1.0's less the 2% of a period that the record check
-allows.
+the ECO's targets: at most 126 cells added, setup slack no worse than
+release 1.0's less the 2% of a period that the record check allows, and
+hold slack of at least 7.2 ps, the tolerance of the timing model check.

@@ -46,6 +46,33 @@ tsd_top,setup_slack_ns,0.128578
 tsd_top,synth_cells,41220
 tsd_top,timed_endpoints,44502
 tsd_top,wire_length_um,778476
+tsd_top_compact,bench_cycles,6228
+tsd_top_compact,bench_fill_full_requests_per_cycle,2.018
+tsd_top_compact,bench_fill_latency_cycles,8
+tsd_top_compact,bench_inv_latency_cycles,9
+tsd_top_compact,bench_inv_only_requests_per_cycle,1.998
+tsd_top_compact,bench_pending_entries,24
+tsd_top_compact,bench_pending_used_max,15
+tsd_top_compact,bench_requests_per_cycle,2
+tsd_top_compact,bench_slice_rate_fill_free,0.5
+tsd_top_compact,bench_slice_rate_fill_hit,0.5
+tsd_top_compact,bench_slice_rate_fill_victim,0.5
+tsd_top_compact,bench_slice_rate_hint,0.5
+tsd_top_compact,bench_slice_rate_inv_hit,0.5
+tsd_top_compact,bench_slice_rate_inv_miss,0.5
+tsd_top_compact,cell_area_um2,7667.04
+tsd_top_compact,core_area_um2,211822
+tsd_top_compact,die_area_um2,213821
+tsd_top_compact,excepted_endpoints,440
+tsd_top_compact,exceptions,8
+tsd_top_compact,hold_slack_ns,0.014281
+tsd_top_compact,max_delays_ns,7.926
+tsd_top_compact,period_ns,1.176
+tsd_top_compact,power_mw,393.984
+tsd_top_compact,setup_slack_ns,0.130488
+tsd_top_compact,synth_cells,41220
+tsd_top_compact,timed_endpoints,44502
+tsd_top_compact,wire_length_um,724316
 tsd_top_eco1,bench_cycles,6228
 tsd_top_eco1,bench_fill_full_requests_per_cycle,2.018
 tsd_top_eco1,bench_fill_latency_cycles,8

@@ -52,7 +52,7 @@ build slice_views make slice-views SLICE_THREADS="$threads"
 # alone (signoff/tsd_top_compact.toml). The slice's checks run beside the
 # tops' layouts. A top's sign-off run reads the slice's report (check
 # levels), so both wait for it, and then run side by side, each with the
-# layouts' threads: together they took about 25 GB. The targets script
+# layouts' threads, since memory holds both. The targets script
 # reads both levels' reports for the drop.
 group slice slice_checks
 slice_group=$!

@@ -12,12 +12,13 @@ def = "build/flow-top/results/asap7/tsd_top/compact/6_final.def"
 gds = "build/flow-top/results/asap7/tsd_top/compact/6_final.gds"
 
 # The outline's own targets: a die no larger than the chosen outline's
-# bounding box (472.512 by 452.52 um at an 88.896 um spine), setup slack no
-# worse than release 1.1's (128.578 ps) less 2% of the 1176 ps period, and
-# hold slack of at least 7.2 ps, the tolerance of the top's timing model check.
+# bounding box (472.512 by 452.52 um at an 88.896 um spine, 213,821.13 um2,
+# rounded up), setup slack no worse than release 1.1's (128.578 ps) less 2%
+# of the 1176 ps period, and hold slack of at least 7.2 ps, the tolerance of
+# the top's timing model check.
 [[goal]]
 figure = "die_area_um2"
-max = 213821.13
+max = 213821.14
 
 [[goal]]
 figure = "setup_slack_ns"
