@@ -61,6 +61,8 @@ build top_eco_start make eco-start
 build top_eco make eco1 TOP_THREADS="$threads"
 build top_eco_release make eco1-release
 build top_compact_layout make top-final TOP_VARIANT=compact TOP_THREADS="$threads"
+# Both tops' shift simulations read one set of cell models, written once here.
+build scan_cells make "$PWD/build/scan/cells.v"
 group top_eco1 top_checks eco1
 eco1_group=$!
 group top_compact top_checks compact
