@@ -51,8 +51,10 @@ build slice_views make slice-views SLICE_THREADS="$threads"
 # must equal the releases'. The compact outline is laid out by the flow
 # alone (signoff/tsd_top_compact.toml). The slice's checks run beside the
 # tops' layouts. A top's sign-off run reads the slice's report (check
-# levels), so both wait for it, and then run side by side, each with the
-# layouts' threads, since memory holds both. The targets script
+# levels), so both wait for it. They run one after the other: side by side,
+# on eight threads each, they ran out of the machine's 47 GB twice (the
+# kernel killed a routing tile of 15 GB and the run's own process of 14.6 GB,
+# beside the other run's 10 GB). The targets script
 # reads both levels' reports for the drop.
 group slice slice_checks
 slice_group=$!
@@ -69,13 +71,9 @@ group top_compact top_checks compact
 compact_group=$!
 step fourstate make fourstate
 collect "$slice_group" slice
-group signoff_eco1 top_signoff eco1
-signoff_eco1_group=$!
-group signoff_compact top_signoff compact
-signoff_compact_group=$!
 collect "$eco1_group" top_eco1
 collect "$compact_group" top_compact
-collect "$signoff_eco1_group" signoff_eco1
-collect "$signoff_compact_group" signoff_compact
+top_signoff eco1
+top_signoff compact
 
 summary
