@@ -915,7 +915,9 @@ The slice's 54% of the planning estimate gives its outline. At 17,500 cells
 the routed slice fills 52.1% of it, and we keep the outline rather than
 shrinking it, because the top's bands, channels and spine are drawn on it.
 Each bounding box stands as a goal on ``die_area_um2`` in the level's locked
-limits, at most the value above.
+limits, at most the value above. The compact outline of the top (472.512 x
+452.52 um, 213,821.1 um2) has its own goal, at most its bounding box, in
+``signoff/tsd_top_compact.toml``.
 
 RTL changes after freeze:
 

@@ -26,3 +26,4 @@ top-12-handoff,tsd_top,6_final,,,,,,,"hand-off SDC of each level, mode and corne
 top-13-release,tsd_top,6_final,0.129,0.000,0.007,0,0,7660,"release 1.0: make signoff RELEASE=--release and make views from a clean clone of 88045d4, SIGNOFF PASS at both levels; second draw (--seed 2) SIGNOFF PASS at both levels"
 top-14-eco1,tsd_top,6_final,0.129,0.000,0.008,0,0,7673,"ECO 1 on the release 1.0 database: 126 BUFx4 at the mesh pins with 70 um or more of port wire; frozen: 126 added, 0 moved, 252 nets rerouted; driven model check passes (4.3 ps at most, was 10.9); figures recorded without drc and mutants"
 top-15-release,tsd_top,6_final,0.129,0.000,0.008,0,0,7673,"release 1.1: make signoff RELEASE=--release and make views from a clean clone of 52d0ff7, SIGNOFF PASS of tsd_slice and tsd_top_eco1 (frozen: 126 added, 0 moved), bench cases of 5ef448b in the release draw"
+top-16-compact,tsd_top,6_final,0.130,0.000,0.014,0,0,7667,"compact outline: 88.896 um spine (C1), global route without overflow, spine worst square 95.6% (release 1.1 97.3%), no router marker; hold repaired after routing (457 buffers); record run without drc and mutants, 27 passed; driven model check 1.0 ps"

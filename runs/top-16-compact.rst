@@ -188,6 +188,77 @@ corners::
 The shift simulation through all 73 chains of the compact netlist passed
 (``make scan-shift-top TOP_FINAL_VARIANT=compact``, ``SCAN PASS``).
 
+Sign-off record run
+-------------------
+
+``signoff run signoff/tsd_top_compact.toml --record`` with every check but
+``drc`` and ``mutants`` (the two longest, which the release run makes) took
+60 minutes on four threads, beside a ``--seed 2`` DRC run of the same
+layout. 27 checks passed, among them ``lvs`` and ``ir`` (review finding C3),
+``routing``, ``slack``, ``clocks`` and ``electrical``, and it wrote 27
+figures to ``runs/signoff.csv``. ``goals`` failed on the die's goal alone::
+
+  fail die_area_um2: 2.1382e+05 (at most 2.1382e+05)
+
+The bounding box is 213,821.13024 um2, and the goal had been set at
+213,821.13. It is now 213,821.14, the box rounded up at two decimals. The
+feed points' check (``make check-power-sources``) passed on both outlines
+and failed on a copy of the compact file with one point moved by 1 um.
+
+``make top-targets TOP_FINAL_VARIANT=compact`` on that run's report: skew
+through both levels 50.4 ps at SS and 49.2 ps at FF, insertion 471.5 ps at
+SS, SLVT share 1.5%, drop 1.4% at the top and 1.6% over both levels.
+
+Before and after
+----------------
+
+Release 1.1's figures are those of run records top-14-eco1 (sign-off
+figures) and top-15-release (targets), and its spine use that of the
+rebuilt release database's global route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (ECO 1)
+     - compact
+   * - spine
+     - 129.6 um
+     - 88.896 um
+   * - die, bounding box
+     - 513.216 x 452.52 um, 232,240.5 um2
+     - 472.512 x 452.52 um, 213,821.1 um2 (7.9% less)
+   * - the top's routed wire
+     - 778,600 um
+     - 724,316 um
+   * - power, workload at TT, with the slices
+     - 393.37 mW
+     - 393.98 mW
+   * - setup slack, SS
+     - +128.6 ps
+     - +130.5 ps
+   * - hold slack, worst corner
+     - +8.5 ps
+     - +14.3 ps
+   * - global route, spine squares, mean and worst
+     - 52.1%, 97.3%
+     - 57.3%, 95.6%
+   * - static drop of the top, worst rail
+     - 1.32%
+     - 1.43%
+   * - skew through both levels, SS and FF
+     - 53.0 ps, 42.2 ps
+     - 50.4 ps, 49.2 ps
+   * - insertion through both levels, SS
+     - 475.7 ps
+     - 471.5 ps
+   * - cells placed at the top (sign-off's count)
+     - 50,502
+     - 50,886
+
+The drop rises with the narrower die, since the compact top has 139 VDD
+bumps against 151, and stays within the top's 1.6%.
+
 Release 1.1 stays as built
 --------------------------
 
