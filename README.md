@@ -7,33 +7,43 @@ built in ASAP7 for a core clock of 850 MHz as the top level `tsd_top` around
 eight copies of one hardened slice partition, `tsd_slice`, with 64 SRAM
 macros (`fakeram_256x64`) in all.
 
-![The routed top level: eight slices in four mirrored bands along the spine, the hub in the spine, the notch at the lower right](doc/images/tsd_top.png)
+![The routed compact top: eight slices in four mirrored bands along an 88.896 um spine, the hub in the spine, the notch at the lower right](doc/images/tsd_top_compact.png)
 
-*The routed top of release 1.1 (`make top-routed-image`, scaled down). The routed slice is in `doc/images/tsd_slice_routed.png`, and the notch's rows with the 126 input buffers of ECO 1 in `doc/images/tsd_top_eco1_notch.png` (`make top-eco-image`).*
+*The routed compact top (`make top-routed-image TOP_FINAL_VARIANT=compact`, scaled down). Release 1.1's routed top is in `doc/images/tsd_top.png`, the routed slice in `doc/images/tsd_slice_routed.png`, the notch's rows with the 126 input buffers of ECO 1 in `doc/images/tsd_top_eco1_notch.png`, and the compact top's global-route congestion in `doc/images/tsd_top_compact_congestion.png`.*
 
-**Status: release 1.1, signed off at both levels.** Release 1.1 is commit
-52d0ff7: release 1.0's layout with ECO 1, a buffer at the pin of each of the
-126 mesh inputs with 70 um or more of port wire (plan, section ECO 1; run
-record top-14-eco1), so that the top's timing model holds with a driver at
-the mesh stop. One `make signoff RELEASE=--release` from a clean clone of
-52d0ff7 rebuilt release 1.0's routed top unchanged, applied the ECO and
-ended in SIGNOFF PASS for the slice and for the ECO's configuration
-(`signoff/tsd_top_eco1.toml`), with every project script passing (13 steps, none failed),
-and `make views` then passed in the same clone (run record top-15-release).
-`signoff/pending` is empty. The previous release, 1.0, is commit 88045d4
-(run record top-13-release). The layout pictures come from the working
-build of the ECO, whose routed DEF equals the release run's.
+**Status: release 1.1 is the current release. The compact outline of the
+top is built and signed off, and release 1.2, which is to carry both
+outlines, is not yet made.** The compact outline keeps the slice, netlist,
+pins and budgets and narrows the spine from 129.6 to 88.896 um, so the die is
+472.512 x 452.52 um, 7.9% less area (plan, sections Spine and Compact outline;
+run record top-16-compact). Release 1.1's outline is still built from the
+same checkout, with routed DEFs equal to release 1.1's.
+
+The candidate for release 1.2 was commit cb0d982. Its `make signoff
+RELEASE=--release`, run twice from a clean clone with an empty home folder,
+passed every build step, both tops' own checks and the slice's sign-off run
+(SIGNOFF PASS), but both times the two tops' sign-off runs side by side ran
+out of the machine's memory and the kernel killed the compact top's run (run
+record top-17-release). In the second run's clean-clone build, the compact
+top's sign-off run alone with `--release` then ended in SIGNOFF PASS (31 passed, 86 minutes),
+and `make views` passed there for the slice and both tops. Release 1.1's
+top was not signed off again there. Commit 6a84f47 runs the two tops' sign-off runs one after the other;
+its `make signoff RELEASE=--release`, about four hours, has not been run, so
+release 1.2 remains open. `signoff/pending` is empty. Release 1.1 is commit
+52d0ff7 (run record top-15-release) and release 1.0 is commit 88045d4
+(top-13-release). The compact layout pictures come from the working build,
+whose routed DEF equals the clean clone's byte for byte.
 
 ## Targets and results
 
-The figures come from the release run of commit 52d0ff7 (run record
-top-15-release): both levels built from the checkout to GDS, ECO 1 on the
-top, the sign-off command on the slice and on the ECO's configuration with
-`--release`, and the project's own scripts. Its `record` check found every
-figure within 2% of `runs/signoff.csv`, where the slice's come from the
-clean-clone run of dce0c31 and the ECO's from the record run of run record
-top-14-eco1. Run records are in `runs/`, and `runs/runs.csv` holds the table
-of runs.
+The slice's figures and those of release 1.1's top (the first of two for
+the top) come from the release run of 52d0ff7 (run record top-15-release),
+whose layouts the clean-clone build of cb0d982 rebuilt unchanged. The
+compact top's (the second) come from that build: its sign-off run alone
+with `--release` and its own scripts (run record top-17-release), and they
+equal those of the record run of top-16-compact, which wrote them to
+`runs/signoff.csv`. Run records are in `runs/`, and `runs/runs.csv` holds
+the table of runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -42,27 +52,29 @@ of runs.
 | invalidation latency, no contention | at most 14 cycles | 9 | bench `+test=slice_rate` (the latency cases) |
 | fills into a full directory | reported | 2.018 requests per cycle | bench `+test=fill_full` |
 | invalidations alone | reported | 1.998 requests per cycle | bench `+test=inv_only` |
-| core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns | slice +136.9 ps setup; top +128.6 ps; flat, both levels +113.6 ps | sign-off `slack`; `make top-flat-timing` |
-| hold, all corners | 0 ps | slice +8.3 ps; top +8.5 ps (SS; release 1.0 +7.2 ps at FF, at a mesh input that now has a buffer); flat +8.3 ps (FF) | the same |
-| clock skew through the hierarchy | at most 100 ps | 53.0 ps at SS, 42.2 ps at FF | `make top-targets` |
-| clock insertion through the hierarchy | at most 600 ps | 475.7 ps at SS | `make top-targets` |
-| top timing model against the routed top, mesh ports | within the top's smallest hold margin, 7.2 ps | 1.3 ps as written; 4.3 ps with the budgets' `BUFx4_ASAP7_75t_L` driver on every input (release 1.0: 10.9 ps) | `make check-top-model`, `make check-top-model-driven` |
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns | slice +136.9 ps; top +128.6 ps and +130.5 ps; flat, both levels +113.6 ps and +117.5 ps | sign-off `slack`; `make top-flat-timing` |
+| hold, all corners | 0 ps (goal 7.2 ps at the top) | slice +8.3 ps (FF); top +8.5 ps (SS) and +14.3 ps; flat +8.3 ps (FF) on both | the same |
+| clock skew through the hierarchy | at most 100 ps | 53.0 ps at SS and 42.2 ps at FF; compact 50.4 ps and 49.2 ps | `make top-targets` |
+| clock insertion through the hierarchy | at most 600 ps | 475.7 ps at SS; compact 471.5 ps | `make top-targets` |
+| top timing model against the routed top, mesh ports | within the top's smallest hold margin, 7.2 ps | 1.3 ps as written; with the budgets' `BUFx4_ASAP7_75t_L` driver on every input 4.3 ps on release 1.1's top (its 169 unbuffered inputs) and 1.0 ps on the compact top | `make check-top-model`, `make check-top-model-driven` |
+| spine of the compact outline | narrowest on the 0.192 um grid from 88.896 um (the counted wires) with no global-route overflow, no spine square above release 1.1's 97.3% and no router marker | 88.896 um: no overflow, worst square 95.6%, mean 57.3%, 0 markers | `make top-congestion`, run record top-16-compact |
 | ECO 1 against release 1.0's database | only buffers added (goal: at most 126), no start cell moved | 126 added; 0 removed, resized or moved; 252 nets rerouted | sign-off `frozen`, `goals` |
+| release 1.1's routed DEFs | equal to release 1.0's and 1.1's | equal | `make eco-start`, `make eco1-release` |
 | slice register skew, insertion | (share of the above) | 39.8 ps, 232.2 ps late (185.2 ps mean) | `make slice-targets` |
-| SLVT share of cells | at most 35% | slice 0.5%, top 0.9% | `make slice-targets`, `make top-targets` |
+| SLVT share of cells | at most 35% | slice 0.5%, top 0.9% and 1.5% | `make slice-targets`, `make top-targets` |
 | scan chains | at most about 1,000 flops a chain | 721 at most (73 chains: 64 through the slices with a top segment each, 8 of the top, one on the fabric clock) | `make scan-shift-top`, `make ci-floorplan-top` |
-| static IR drop, per rail | at most 2% over both levels | slice 0.2%, top 1.317% (VDD), 1.5% together | sign-off `ir`, `make top-targets`, `doc/power.rst` |
+| static IR drop, per rail | at most 2% over both levels | slice 0.2%, top 1.317% and 1.431% (VDD); both levels 1.5% and 1.6% | sign-off `ir`, `make top-targets`, `doc/power.rst` |
 | partition outline, utilization | about 1:2, 54% | 190.08 x 95.04 um, 52.0% | `make slice-targets` |
 | channels between partitions | at most 12 um | 5.184 um | `make ci-floorplan-top` |
 | routing layers | slice M1 to M6, top to M7, M8 and M9 power | as limited | sign-off `routing`, `make slice-targets`, `make top-targets` |
-| router markers at the notch | none | 0 | the top's router report (top-09-notch) |
+| router markers at the notch | none | 0 on both tops | the top's router report |
 | slice cells (planned 24,000, locked ceiling 48,000) | size check: 1.5 x 48,000 | 17,654 at `PENDING_ENTRIES` = 24 | sign-off `size` |
 | top cells (planned 15,000, locked ceiling 30,000) | size check: 1.5 x 30,000 | 41,220 synthesized | sign-off `size` |
-| whole design as placed (plan 207,000) | | 182,197 cells (sign-off's count, which the 126 buffers of ECO 1 do not change) and 64 SRAMs | sign-off figure `all_levels_cells` |
-| die outline (L, bounding box) | goal at freeze: 232,240.6 um2 | 513.216 x 452.52 um, 232,240.5 um2 (226,440 inside the L) | sign-off `goals` |
+| whole design as placed (plan 207,000) | | 182,197 cells (sign-off's count) and 64 SRAMs; 50,502 and 50,886 placed at the top | sign-off figures `all_levels_cells`, `placed_cells` |
+| die outline (L, bounding box) | goal at freeze: 232,240.6 um2; compact goal 213,821.14 um2 | 513.216 x 452.52 um, 232,240.5 um2; compact 472.512 x 452.52 um, 213,821.1 um2 (7.9% less) | sign-off `goals` |
 | slice outline | goal at freeze: 18,065.3 um2 | 18,065.2 um2 | sign-off `goals` |
 | coverage of the RTL | 90% of lines and branches | top's bench: 99.5% lines, 99.0% branches; slice alone 100%, 98.8% | sign-off `coverage` |
-| mutation check | 85% of 30, 70% of 20 in control | release 1.1 draw, with the bench cases of 5ef448b: slice 28 of 30, 20 of 20 (top's bench alone, as at a release); top 30 of 30, 19 of 20, the same mutants and verdicts as release 1.0's draw. Release 1.0: slice 28 of 30, 20 of 20; top 30 of 30, 19 of 20; its second draw (`--seed 2`) top 29 of 30, 18 of 20, then 30 of 30 and 20 of 20 with the cases of 5ef448b | sign-off `mutants` |
+| mutation check | 85% of 30, 70% of 20 in control | release 1.1's draw (52d0ff7): slice 28 of 30, 20 of 20 (the top's bench alone, as at a release); top 30 of 30, 19 of 20. The compact top's draw (cb0d982): 30 of 30, 19 of 20, with the same survivor, control mutant 102. Release 1.0's second draw (`--seed 2`): top 29 of 30, 18 of 20, then 30 of 30 and 20 of 20 with the cases of 5ef448b | sign-off `mutants` |
 
 Figures that rest on the SRAM's typical-only timing view are estimates: every
 path through `fakeram_256x64` carries a 10% derate on that view.
@@ -82,10 +94,11 @@ ports while `dir_ready` is low (V5). The outlines at freeze stand as goals on
 Closed:
 
 - the specification (`doc/interface.rst`, `doc/plan.rst`), the review table
-  with R1 to R11, S1 to S6, the two findings of the models and V1 to V6 of
-  the review of the first full pass, and the integration notes
-  (`doc/integration.rst`: the mesh stop's duties, clocks and resets, pins,
-  power, scan and the hand-off views);
+  with R1 to R11, S1 to S6, the two findings of the models, V1 to V6 of the
+  review of the first full pass and C1 to C5 of the review of the compact
+  outline, and the integration notes (`doc/integration.rst`: the mesh
+  stop's duties, clocks and resets, both outlines, pins, power, scan and the
+  hand-off views);
 - the two Murphi models (`make model`, 6 configurations, each under five
   minutes) and their 15 rule switches, each of which gives a counterexample;
   every counterexample is a named directed case of the bench and passes;
@@ -93,69 +106,91 @@ Closed:
 - the bench: 12 runs under the sign-off command, with the five cases that the
   interface left open settled and checked, the AHB-Lite transfers at each of
   the first five edges after reset, the rate of each request type at one
-  slice, and the slice's own bench for its link ports;
+  slice, and the slice's own bench for its link ports; from this release on
+  `tb/` is held equal to its locked copy (sign-off `lock`);
+- the compact outline (plan, sections Spine and Compact outline; run record
+  top-16-compact): the spine derived again from the wires counted on release
+  1.1's routed top (`make spine-wires`), 88.896 um, the narrowest that R9's
+  margin allows for the 2,196 wires at the hub's cut; global route without
+  overflow and the spine's worst square at 95.6% against release 1.1's
+  97.3%; no router marker; a `BUFx4_ASAP7_75t_L` at every loaded mesh
+  input's pin before routing; the M7 pairs counted from the column centre
+  lines; hold repaired once more on the routed top; every outline-dependent
+  file once for each outline (feed points, floorplan bounds, hand-off
+  folder, flat timing) and one mesh pin table from the notch's inner corner;
+- release 1.1's top still built: a rebuild from the same scripts gives
+  routed DEFs equal to release 1.0's and 1.1's (`make eco-start`, `make
+  eco1-release`), and ECO 1's hold goal is now 7.2 ps;
 - ECO 1 (`eco/`, `make eco1`; plan, section ECO 1): a `BUFx4_ASAP7_75t_L` at
-  the pin of each of the 126 mesh inputs with 70 um or more of port wire, on
-  filler sites at the core's edge, the 252 changed nets routed again and the
-  rest of the routing kept; `make eco-start` shows the rebuilt start's DEF
-  equal to release 1.0's (and fails on a damaged copy); sign-off's `frozen`
-  check keeps ports, pins, pin order, outline, clock tree, logic and
-  placement (run record top-14-eco1);
-- the top's timing model with the budgets' driver on every input: the 17
-  inputs that were over the 7.2 ps tolerance are within 0.2 ps, every group
-  within 4.3 ps (`make check-top-model-driven` passes at both corners), and
-  the integration notes no longer ask the mesh stop for extra hold margin;
-- release 1.1: `make signoff RELEASE=--release` and `make views` from a clean
-  clone of 52d0ff7, SIGNOFF PASS of the slice and of the ECO's configuration,
-  with the bench cases of 5ef448b in the release draw (run record
-  top-15-release);
-- release 1.0: `make signoff RELEASE=--release` and `make views` from a clean
-  clone of 88045d4, SIGNOFF PASS at both levels (run record top-13-release);
-- a second draw of both levels' sampled checks (`--seed 2 --release`, whole
-  runs on the same layouts), SIGNOFF PASS at both levels; its three
-  surviving mutants at the top have bench cases (5ef448b), which a second
-  `--seed 2` mutation run catches;
-- flat timing of the nearest and farthest pair in both orientations, both
-  modes and both corners, with every slice port within its partition budget
-  (`make top-flat-timing`, reports in `build/handoff/flat_timing`); skew,
-  insertion, SLVT share, layers and the drop of both levels
-  (`make top-targets`);
-- the hand-off views (`make views`): stand-alone SDC of each level, mode and
-  corner, read back within 0.000 ps of the project's SDC at every port
-  (run record top-12-handoff); the top's abstract cut to its L outline, the
-  same as release 1.0's; the mesh pin table written from it; the top's
-  timing model, whose arcs agree with the routed top within 1.3 ps (run
-  records top-11-model and top-14-eco1);
+  the pin of each of the 126 mesh inputs of release 1.0's layout with 70 um
+  or more of port wire, the 252 changed nets routed again and the rest of
+  the routing kept (run record top-14-eco1);
+- the top's timing model with the budgets' driver on every input: within
+  4.3 ps on release 1.1's top and 1.0 ps on the compact top, against the
+  7.2 ps tolerance (`make check-top-model-driven` on both tops at both
+  corners);
+- the compact top signed off: SIGNOFF PASS with `--release` in the
+  clean-clone build of cb0d982, after that build's `make signoff` had passed
+  every other step, and `make views` of both tops and the slice in that
+  build (run record top-17-release);
+- release 1.1 (52d0ff7, run record top-15-release) and release 1.0
+  (88045d4, top-13-release), each signed off from a clean clone, and a
+  second draw of release 1.0's sampled checks (`--seed 2`);
+- flat timing of both tops with every slice's budget checked on the late
+  and the early side, all eight slices, both modes and both corners (`make
+  top-flat-timing`, review finding C4); skew, insertion, SLVT share, layers
+  and the drop of both levels (`make top-targets`);
+- the hand-off views of the slice and of both tops (`make views`):
+  stand-alone SDC of each level, mode and corner, read back within 0.000 ps
+  of the project's SDC at every port; each top's abstract cut to its L
+  outline; the mesh pin table from both; each top's timing model, whose
+  arcs agree with its routed top within 1.3 ps;
 - the project's own checks, each seen to fail on a damaged input: the
   four-state start (`make fourstate`, two planted faults of the sign-off
-  run), the shift simulations of the slice's 8 chains and the top's 73
-  (`make scan-shift-slice`, `make scan-shift-top`), the equivalence proof of
-  the placed slice, the floorplan check of both levels, the notch check in
-  the top's final report, flat timing, the targets scripts and the three
-  checks of the hand-off views.
+  run), the shift simulations of the slice's 8 chains and of each top's 73,
+  the equivalence proof of the placed slice, the floorplan check of the
+  slice and of both outlines of the top, the notch check in the top's final
+  report, flat timing (`make top-flat-timing-bad-input`), the spine wire
+  count (`make spine-wires-bad-input`), the start and ECO checksums, the
+  targets scripts and the checks of the hand-off views.
 
 Open or not done:
 
-- The sign-off DRC draws a fifth of the windows of each die (479 of 2,392 at
-  the top, 40 of 200 in the slice). Release 1.0's two draws checked 58 of the
-  slice's 200 windows and about 718 of the top's; the windows that neither
-  drew are unchecked. Release 1.1's draw of the ECO's top took 479 windows
-  with the default seed, as release 1.0's first draw did, and no second draw
-  of it was run: of the four windows that hold ECO 1's buffers (column 32,
-  rows 0 to 3 of 52 by 46), it checked rows 2 and 3, and rows 0 and 1 are
-  unchecked.
-- The top's timing model still gives each input the capacitance of its port
-  net as pin capacitance. The 169 mesh inputs without a buffer, all under
-  70 um of port wire, keep up to 4.3 ps of that error at SS, within the
-  tolerance but not zero.
+- Release 1.2 is not made. No one `make signoff RELEASE=--release` has yet
+  given SIGNOFF PASS for all three configurations: at cb0d982 the two tops'
+  sign-off runs side by side ran out of memory twice, and the fix, running
+  them one after the other (6a84f47), has not had its release run. Release
+  1.1's top was therefore not signed off again with its raised hold goal
+  (7.2 ps; release 1.1 measured 8.5 ps on the same routed DEF).
+- The sign-off DRC draws a fifth of the windows of each die. The compact
+  top's default draw, in its sign-off run of top-17-release, took 442 of
+  2,208 windows; its `--seed 2` draw was stopped at 257 of its 442 windows,
+  when memory was needed for the release run, and gave no verdict. About
+  1,774 windows of the compact die's bounding box (`scripts/drc_windows.py`
+  tells 434 of the default draw's apart) are therefore unchecked, listed by
+  row in run record top-17-release. Release 1.1's draw of the ECO's top took 479 of
+  2,392 windows with the default seed and no second draw of it was run, so
+  rows 0 and 1 of column 32, which hold some of ECO 1's buffers, are
+  unchecked. The slice's draws of release 1.0 checked 58 of its 200 windows.
+- The figures of `tsd_top_compact` in `runs/signoff.csv` come from a record
+  run without `drc` and `mutants` (run record top-16-compact); the release
+  run compared every one and passed.
+- Release 1.1's top gives each of its 169 mesh inputs without a buffer,
+  all under 70 um of port wire, the capacitance of its port net as pin
+  capacitance, up to 4.3 ps of model error at SS, within the tolerance. The
+  compact top has none such.
 - Port budgets count from one register's clock pin near the mean arrival,
   and the timer's pessimism credit for the clock path that the pin shares
   with each port's register moves port slacks by up to 13 ps between two
   such registers (run record top-12-handoff). The hand-off SDC therefore has
   a file for each corner.
 - The sign-off configuration of release 1.0's database (`signoff/tsd_top.toml`,
-  `make top-signoff TOP_SIGNOFF_NAME=tsd_top`) is no longer part of
-  `make signoff`; its last whole run is release 1.0's.
+  `make top-signoff TOP_SIGNOFF_NAME=tsd_top`) is not part of `make signoff`
+  and was not run again; its last whole run is release 1.0's.
+- The compact top's mesh lane is a soft blockage: about a hundred repair
+  buffers of the mesh wires stand in it beside the taps. Its hold repair
+  after routing runs as a hook of the flow, so the router's first pass
+  leaves 904 nets to route again.
 - Known weaknesses: the inverted clock of the input queue's clock gate
   survives at both levels, because the entry then loads the same word half
   a cycle early while it is free, which no function run can see; its flops
@@ -168,33 +203,35 @@ Open or not done:
   credits; the slice's own bench catches both. The ring's handling of a
   bad-parity word cannot be reached from the top, since the configuration
   master only sends good words. The scan reorder, targets and post-tree
-  scripts of the two levels share some 15 to 20 lines each, and the notch
-  check repeats one four-line test for each kind of shape.
+  scripts of the two levels share some 15 to 20 lines each, the notch check
+  repeats one four-line test for each kind of shape, and the DEF reader of
+  the spine wire count repeats its section loop.
 
 ## Building and testing
 
 The test command is `make ci` (CI runs it through `.ci/run`). It runs, as
 separate checks that it counts:
 
-- `signoff validate` of every sign-off configuration, ECO 1's included;
+- `signoff validate` of every sign-off configuration, ECO 1's and the
+  compact top's included;
 - the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants`
   checks of `tsd_top`, and `lock` and `design` of `tsd_slice`;
 - the slice's flow through global placement, which fails on an unconstrained
   endpoint, a constraint that matches nothing, an illegal macro or an
   unconnected supply;
 - the proof that the netlist of that placement equals the RTL;
-- `signoff run --early` on both levels;
+- `signoff run --early` on both levels, and on the placed compact top;
 - `scripts/check_floorplan.py`, which holds the placed slice to the floorplan
-  and scan targets, and the placed top to its outline, bands, channels,
-  partition pins, port edges, routing layers and scan chains
-  (`make ci-floorplan-top`);
+  and scan targets, and each placed top to its own outline's bounds, bands,
+  channels, partition pins, port edges, routing layers and scan chains, the
+  compact top's mesh pins to release 1.1's offsets from the notch's inner
+  corner (`make ci-floorplan-top`);
 - each of the project's own checks once on a damaged input, where it must
   fail.
 
-On this machine a clean copy of commit 52d0ff7 with an empty home folder
-took about 23 minutes, while the release run of that commit loaded the
-machine (release 1.0's commit 88045d4 took about 44 minutes beside two
-sign-off runs).
+On this machine a clean copy of commit cb0d982 with an empty home folder
+took about 18 minutes, beside the release run of that commit. The function
+checks run in the background beside the layouts' steps.
 
 Other targets:
 
@@ -203,17 +240,21 @@ Other targets:
 | `make model` | the two Murphi protocol models (needs the Debian package `rumur`) |
 | `make fourstate` | the whole design from an unknown start through both resets; no control output may be unknown |
 | `make scan-shift-slice` | shifts random bits through every chain of the routed slice |
-| `make scan-shift-top` | the same through all 73 chains of the routed top, with the slices' netlists |
-| `make top-flat-timing` | flat timing of both levels' routed netlists and parasitics, each mode and corner, against the partition budgets |
+| `make scan-shift-top` | the same through all 73 chains of a routed top (`TOP_FINAL_VARIANT=compact` for the compact one), with the slices' netlists |
+| `make top-flat-timing` | flat timing of both levels' routed netlists and parasitics, each mode and corner, against every slice's budgets on both sides (`TOP_FINAL_VARIANT=compact` for the compact top) |
 | `make slice-targets`, `make top-targets` | the targets that sign-off does not measure: skew and insertion through both levels, SLVT share, utilization, layers, drop of both levels |
-| `make views` | the hand-off views of both levels in `build/handoff` (the top's from ECO 1's database), each checked on itself and on a damaged copy: `make check-handoff-sdc`, `make check-top-model`, `make mesh-pin-table` |
-| `make check-top-model-driven` | the top's model against the routed top with the budgets' driver on every input |
+| `make views` | the hand-off views of the slice and of both tops in `build/handoff` (`tsd_top` from ECO 1's database, `tsd_top_compact` from the compact top's), each checked on itself and one damaged copy of each check: `make check-handoff-sdc`, `make check-top-model`, `make check-top-model-driven`, `make mesh-pin-table` |
+| `make check-top-model-driven` | a top's model against its routed top with the budgets' driver on every input (`TOP_FINAL_VARIANT=compact` for the compact top) |
+| `make spine-wires` | the vertical wires of a routed top across cuts of its spine, by layer, and the spine width they need |
+| `make top-power-sources`, `make check-power-sources` | an outline's sign-off feed points, written from its routed top and compared with the committed file |
+| `make top-final TOP_VARIANT=compact` | the compact top from the netlist to GDS (flow variant `compact`, spine `TOP_COMPACT_SPINE`) |
+| `make eco1-release` | ECO 1's routed DEF against release 1.1's checksum |
 | `make slice-synth`, `slice-place`, `slice-final`, `slice-views` | the slice flow by stage |
-| `make top-synth`, `top-place`, ... | the top flow by stage (release 1.0's layout, the ECO's start) |
+| `make top-synth`, `top-place`, ... | the top flow by stage (release 1.0's layout, the ECO's start; `TOP_VARIANT=compact` for the compact top) |
 | `make eco1` | ECO 1 on the routed top, to the final database and GDS in the flow variant `eco1` (`eco/`) |
 | `make eco-start`, `make eco-start-damaged` | the rebuilt start's routed DEF against release 1.0's checksum; the second must fail |
-| `make top-signoff` | the sign-off command on the released top (`signoff/tsd_top_eco1.toml`); `TOP_SIGNOFF_NAME=tsd_top` on release 1.0's database |
-| `make signoff` | both levels from a clean checkout to GDS, ECO 1 on the top, then the sign-off command and the project's own scripts; the slice's checks run beside the top's layout (`scripts/signoff.sh`; `THREADS=N` for layouts and sign-off runs, `CHECK_THREADS=N` for the rest, `RECORD=--record`, `RELEASE=--release` for the release bars); `make views` follows it |
+| `make top-signoff` | the sign-off command on release 1.1's top (`signoff/tsd_top_eco1.toml`), with `TOP_FINAL_VARIANT=compact` on the compact top (`signoff/tsd_top_compact.toml`); `TOP_SIGNOFF_NAME=tsd_top` on release 1.0's database |
+| `make signoff` | the slice and both tops from a clean checkout to GDS, ECO 1 on release 1.1's top, then the sign-off command on all three and the project's own scripts; the slice's checks run beside the tops' layouts, and the two tops' sign-off runs one after the other (`scripts/signoff.sh`; `THREADS=N` for layouts and sign-off runs, `CHECK_THREADS=N` for the rest, `RECORD=--record`, `RELEASE=--release` for the release bars); `make views` follows it |
 
 The build writes to `build/`. The project needs the machine's sign-off
 command `signoff` (the project's sign-off: only its `SIGNOFF PASS` is signed
