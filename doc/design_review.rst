@@ -368,9 +368,9 @@ cases.
        positions from the notch's inner corner.
      - one clean-clone ``make signoff RELEASE=--release`` passing
        ``tsd_slice``, ``tsd_top_eco1`` and ``tsd_top_compact``, then ``make
-       views`` of both tops: not yet passed, since the two tops' sign-off
-       runs side by side ran out of memory; in that build the compact top's
-       run alone and ``make views`` of both tops passed (run record
+       views`` of both tops: passed at release 1.2 (run record
+       top-18-release), with the two tops' sign-off runs one after the
+       other, since side by side they ran out of memory (run record
        top-17-release)
    * - C3
      - The regular M7 pairs were anchored at the core's left edge and a

@@ -11,39 +11,32 @@ macros (`fakeram_256x64`) in all.
 
 *The routed compact top (`make top-routed-image TOP_FINAL_VARIANT=compact`, scaled down). Release 1.1's routed top is in `doc/images/tsd_top.png`, the routed slice in `doc/images/tsd_slice_routed.png`, the notch's rows with the 126 input buffers of ECO 1 in `doc/images/tsd_top_eco1_notch.png`, and the compact top's global-route congestion in `doc/images/tsd_top_compact_congestion.png`.*
 
-**Status: release 1.1 is the current release. The compact outline of the
-top is built and signed off, and release 1.2, which is to carry both
-outlines, is not yet made.** The compact outline keeps the slice, netlist,
-pins and budgets and narrows the spine from 129.6 to 88.896 um, so the die is
-472.512 x 452.52 um, 7.9% less area (plan, sections Spine and Compact outline;
-run record top-16-compact). Release 1.1's outline is still built from the
-same checkout, with routed DEFs equal to release 1.1's.
-
-The candidate for release 1.2 was commit cb0d982. Its `make signoff
-RELEASE=--release`, run twice from a clean clone with an empty home folder,
-passed every build step, both tops' own checks and the slice's sign-off run
-(SIGNOFF PASS), but both times the two tops' sign-off runs side by side ran
-out of the machine's memory and the kernel killed the compact top's run (run
-record top-17-release). In the second run's clean-clone build, the compact
-top's sign-off run alone with `--release` then ended in SIGNOFF PASS (31 passed, 86 minutes),
-and `make views` passed there for the slice and both tops. Release 1.1's
-top was not signed off again there. Commit 6a84f47 runs the two tops' sign-off runs one after the other;
-its `make signoff RELEASE=--release`, about four hours, has not been run, so
-release 1.2 remains open. `signoff/pending` is empty. Release 1.1 is commit
-52d0ff7 (run record top-15-release) and release 1.0 is commit 88045d4
-(top-13-release). The compact layout pictures come from the working build,
-whose routed DEF equals the clean clone's byte for byte.
+**Status: release 1.2 is the current release, commit 598fc94.** It
+carries two outlines of the top, built from one checkout and each signed
+off: the compact outline (`signoff/tsd_top_compact.toml`), which keeps the
+slice, netlist, pins and budgets and narrows the spine from 129.6 to
+88.896 um, so the die is 472.512 x 452.52 um, 7.9% less area (plan,
+sections Spine and Compact outline; run record top-16-compact), and release
+1.1's outline (`signoff/tsd_top_eco1.toml`), rebuilt with routed DEFs equal
+to release 1.1's. One `make signoff RELEASE=--release` from a clean clone
+of 598fc94 with an empty home folder gave SIGNOFF PASS for `tsd_slice`,
+`tsd_top_eco1` and `tsd_top_compact`, with every project check passing, and
+`make views` then wrote and checked the hand-off of the slice and both tops
+(run record top-18-release). `signoff/pending` is empty. Release 1.1 is
+commit 52d0ff7 (run record top-15-release) and release 1.0 is commit
+88045d4 (top-13-release). The compact layout pictures come from the working
+build, whose routed DEF equals the release build's byte for byte.
 
 ## Targets and results
 
-The slice's figures and those of release 1.1's top (the first of two for
-the top) come from the release run of 52d0ff7 (run record top-15-release),
-whose layouts the clean-clone build of cb0d982 rebuilt unchanged. The
-compact top's (the second) come from that build: its sign-off run alone
-with `--release` and its own scripts (run record top-17-release), and they
-equal those of the record run of top-16-compact, which wrote them to
-`runs/signoff.csv`. Run records are in `runs/`, and `runs/runs.csv` holds
-the table of runs.
+The figures come from the release run of 598fc94 (run record
+top-18-release): its sign-off runs, flat timing, targets scripts and `make
+views`. Where a row gives two figures for the top, the first is release
+1.1's outline (ECO 1's database) and the second the compact outline. The
+run did not record figures; its `record` check compared them with
+`runs/signoff.csv`, written by the record runs of top-14-eco1 and
+top-16-compact and the slice's of dce0c31, and passed on all three. Run
+records are in `runs/`, and `runs/runs.csv` holds the table of runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -74,7 +67,7 @@ the table of runs.
 | die outline (L, bounding box) | goal at freeze: 232,240.6 um2; compact goal 213,821.14 um2 | 513.216 x 452.52 um, 232,240.5 um2; compact 472.512 x 452.52 um, 213,821.1 um2 (7.9% less) | sign-off `goals` |
 | slice outline | goal at freeze: 18,065.3 um2 | 18,065.2 um2 | sign-off `goals` |
 | coverage of the RTL | 90% of lines and branches | top's bench: 99.5% lines, 99.0% branches; slice alone 100%, 98.8% | sign-off `coverage` |
-| mutation check | 85% of 30, 70% of 20 in control | release 1.1's draw (52d0ff7): slice 28 of 30, 20 of 20 (the top's bench alone, as at a release); top 30 of 30, 19 of 20. The compact top's draw (cb0d982): 30 of 30, 19 of 20, with the same survivor, control mutant 102. Release 1.0's second draw (`--seed 2`): top 29 of 30, 18 of 20, then 30 of 30 and 20 of 20 with the cases of 5ef448b | sign-off `mutants` |
+| mutation check | 85% of 30, 70% of 20 in control | release 1.2's draw (598fc94): slice 28 of 30, 20 of 20 (the top's bench alone, as at a release); both tops 30 of 30, 19 of 20, the survivor being control mutant 102, as in release 1.1's draw. Release 1.0's second draw (`--seed 2`): top 29 of 30, 18 of 20, then 30 of 30 and 20 of 20 with the cases of 5ef448b | sign-off `mutants` |
 
 Figures that rest on the SRAM's typical-only timing view are estimates: every
 path through `fakeram_256x64` carries a 10% derate on that view.
@@ -129,10 +122,12 @@ Closed:
   4.3 ps on release 1.1's top and 1.0 ps on the compact top, against the
   7.2 ps tolerance (`make check-top-model-driven` on both tops at both
   corners);
-- the compact top signed off: SIGNOFF PASS with `--release` in the
-  clean-clone build of cb0d982, after that build's `make signoff` had passed
-  every other step, and `make views` of both tops and the slice in that
-  build (run record top-17-release);
+- release 1.2 (598fc94, run record top-18-release): one `make signoff
+  RELEASE=--release` from a clean clone with an empty home folder gave
+  SIGNOFF PASS for `tsd_slice`, `tsd_top_eco1` (with ECO 1's raised hold
+  goal of 7.2 ps: +8.5 ps) and `tsd_top_compact`, with every build step
+  and project check passing, and `make views` then passed for the slice and
+  both tops;
 - release 1.1 (52d0ff7, run record top-15-release) and release 1.0
   (88045d4, top-13-release), each signed off from a clean clone, and a
   second draw of release 1.0's sampled checks (`--seed 2`);
@@ -156,22 +151,15 @@ Closed:
 
 Open or not done:
 
-- Release 1.2 is not made. No one `make signoff RELEASE=--release` has yet
-  given SIGNOFF PASS for all three configurations: at cb0d982 the two tops'
-  sign-off runs side by side ran out of memory twice, and the fix, running
-  them one after the other (6a84f47), has not had its release run. Release
-  1.1's top was therefore not signed off again with its raised hold goal
-  (7.2 ps; release 1.1 measured 8.5 ps on the same routed DEF).
-- The sign-off DRC draws a fifth of the windows of each die. The compact
-  top's default draw, in its sign-off run of top-17-release, took 442 of
-  2,208 windows; its `--seed 2` draw was stopped at 257 of its 442 windows,
-  when memory was needed for the release run, and gave no verdict. About
-  1,774 windows of the compact die's bounding box (`scripts/drc_windows.py`
-  tells 434 of the default draw's apart) are therefore unchecked, listed by
-  row in run record top-17-release. Release 1.1's draw of the ECO's top took 479 of
-  2,392 windows with the default seed and no second draw of it was run, so
-  rows 0 and 1 of column 32, which hold some of ECO 1's buffers, are
-  unchecked. The slice's draws of release 1.0 checked 58 of its 200 windows.
+- The sign-off DRC draws a fifth of the windows of each die. Each top had
+  two draws for release 1.2, the release run's and a `--seed 2` draw beside
+  it, and both passed (run record top-18-release): on the compact top 604 of
+  the 2,208 windows were checked by one or both (442 each), on release
+  1.1's top 700 of 2,392 (479 each), so 1,604 and 1,692 windows, the
+  notches' among them, were checked by neither; the record lists them by
+  row (`scripts/drc_windows.py`). Row 0 of column 32 of release 1.1's top,
+  which holds some of ECO 1's buffers, is among them. The slice's draws of
+  release 1.0 checked 58 of its 200 windows.
 - The figures of `tsd_top_compact` in `runs/signoff.csv` come from a record
   run without `drc` and `mutants` (run record top-16-compact); the release
   run compared every one and passed.
@@ -229,8 +217,9 @@ separate checks that it counts:
 - each of the project's own checks once on a damaged input, where it must
   fail.
 
-On this machine a clean copy of commit cb0d982 with an empty home folder
-took about 18 minutes, beside the release run of that commit. The function
+CI of the release commit 598fc94 passed in 989 s; on this machine a clean
+copy of commit cb0d982 with an empty home folder took about 18 minutes,
+beside the release run of that commit. The function
 checks run in the background beside the layouts' steps.
 
 Other targets:
