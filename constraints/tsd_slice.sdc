@@ -13,11 +13,23 @@ if {$slice_mode ni {func shift flow}} {
   error "tsd_slice.sdc: unknown mode $slice_mode"
 }
 
+# GRADE
+# The speed grade's settings (flow/grades.mk): the core clock's period and the partition budgets in func.
+# Sign-off gives them in each mode's vars, the flow in the environment.
+proc grade_setting {name} {
+  if {[info exists ::$name]} {
+    return [set ::$name]
+  } elseif {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  error "tsd_slice.sdc: the grade's setting $name is not given"
+}
+
 # CORE CLOCK
 if {$slice_mode eq "shift"} {
   create_clock -name core_clk -period 10000 [get_ports core_clk]
 } else {
-  create_clock -name core_clk -period 1176 [get_ports core_clk]
+  create_clock -name core_clk -period [grade_setting TSD_CORE_PERIOD_PS] [get_ports core_clk]
 }
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
@@ -52,10 +64,12 @@ if {![info exists ::env(SLICE_VIEWS)]} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 if {$slice_mode ne "shift"} {
-  set input_outside 800
-  set output_outside 800
+  set input_outside [grade_setting TSD_SLICE_INPUT_PS]
+  set scan_input_outside [grade_setting TSD_SLICE_SCAN_INPUT_PS]
+  set output_outside [grade_setting TSD_SLICE_OUTPUT_PS]
 } else {
   set input_outside 4000
+  set scan_input_outside 4000
   set output_outside 4000
 }
 
@@ -92,7 +106,8 @@ set_input_delay {*}$outside -max $input_outside [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 
 # scan
-set_input_delay {*}$outside -max $input_outside [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max $input_outside [get_ports scan_en]
+set_input_delay {*}$outside -max $scan_input_outside [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $output_outside [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

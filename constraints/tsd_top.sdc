@@ -13,12 +13,23 @@ if {$top_mode ni {func shift flow}} {
   error "tsd_top.sdc: unknown mode $top_mode"
 }
 
+# GRADE
+# The speed grade's core clock period (flow/grades.mk). Sign-off gives it in each mode's vars, the flow in
+# the environment.
+if {[info exists ::TSD_CORE_PERIOD_PS]} {
+  set core_period $::TSD_CORE_PERIOD_PS
+} elseif {[info exists ::env(TSD_CORE_PERIOD_PS)] && $::env(TSD_CORE_PERIOD_PS) ne ""} {
+  set core_period $::env(TSD_CORE_PERIOD_PS)
+} else {
+  error "tsd_top.sdc: the grade's setting TSD_CORE_PERIOD_PS is not given"
+}
+
 # CLOCKS
 if {$top_mode eq "shift"} {
   create_clock -name core_clk -period 10000 [get_ports core_clk]
   create_clock -name fab_clk -period 10000 [get_ports fab_clk]
 } else {
-  create_clock -name core_clk -period 1176 [get_ports core_clk]
+  create_clock -name core_clk -period $core_period [get_ports core_clk]
   create_clock -name fab_clk -period 2500 [get_ports fab_clk]
 }
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
@@ -128,7 +139,7 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[72]}]
 # RESETS
 # Both resets are asserted asynchronously outside and only reach the first stage of their synchronizers.
 # Bound the wire to one core clock period, so that the synchronizer alone settles the level.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
 # The synchronizer's first stage samples an asynchronous level, so there is no hold relation to check.
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 # The fabric reset also forces ahb_hreadyout high and ahb_hresp low through one gate each, as AHB-Lite
@@ -142,8 +153,8 @@ set_max_delay [expr {$budget(ahb) + 1250}] -ignore_clock_latency -from [get_port
 # cross between the asynchronous clocks. Each bit lands in a two-stage synchronizer or is held stable until
 # a synchronized handshake bit has passed both stages. Bound every crossing wire to one core clock period,
 # so that the held words have settled before the handshake bit that releases them can be seen.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # The receiving clock has no phase relation to the sender, so a hold check between them means nothing.
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]

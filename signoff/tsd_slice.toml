@@ -1,4 +1,6 @@
-include = "signoff/tsd_slice.limits.toml"
+# tsd_slice in release 1.2's grade, core_clk at 1.176 ns. The grade's settings in each mode's vars are
+# those of flow/grades.mk (grade base).
+include = ["signoff/tsd_slice.limits.toml", "signoff/tsd_slice_common.toml"]
 design = "designs/tsd_slice.json"
 patience = 3
 
@@ -7,23 +9,15 @@ synth = "build/flow-slice/results/asap7/tsd_slice/base/1_synth.v"
 def = "build/flow-slice/results/asap7/tsd_slice/base/6_final.def"
 gds = "build/flow-slice/results/asap7/tsd_slice/base/6_final.gds"
 
-[[macro]]
-name = "fakeram_256x64"
-model = ["rtl/model/fakeram_256x64.v"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/tsd_slice.sdc"]
+vars = { TSD_CORE_PERIOD_PS = "1176", TSD_SLICE_INPUT_PS = "800", TSD_SLICE_SCAN_INPUT_PS = "800", TSD_SLICE_OUTPUT_PS = "800" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/tsd_slice.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and chains stitched in the layout"
+vars = { TSD_CORE_PERIOD_PS = "1176", TSD_SLICE_INPUT_PS = "800", TSD_SLICE_SCAN_INPUT_PS = "800", TSD_SLICE_OUTPUT_PS = "800" }
 
 # The slice's links at its own ports, which the top's bench cannot see
 [[extra_bench]]
@@ -48,8 +42,3 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
-
-[[allow]]
-what = "unread_input"
-names = ["ack_data[5]", "ack_data[6]", "ack_data[7]", "ack_data[8]", "ack_data[21]", "ack_data[22]", "ack_data[23]", "ack_data[24]"]
-reason = "slice and epoch fields of the two acknowledgment records: the top routes each record by its slice and drops stale epochs, so the slice reads only entry and count (Acknowledgment record)"

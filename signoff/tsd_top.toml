@@ -1,4 +1,4 @@
-include = ["signoff/tsd_top.limits.toml", "signoff/tsd_top_common.toml", "signoff/tsd_top_power.toml"]
+include = ["signoff/tsd_top.limits.toml", "signoff/tsd_top_common.toml", "signoff/tsd_top_grade_base.toml", "signoff/tsd_top_power.toml"]
 design = "design.json"
 patience = 4
 

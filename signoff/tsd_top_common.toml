@@ -1,25 +1,15 @@
 # The part of the top's sign-off configuration that every layout of the top
-# shares (tsd_top.toml, tsd_top_eco1.toml, tsd_top_compact.toml): macros,
-# modes, inserted scan, own faults, structure and crossing lists. The power
-# feed points depend on the outline and stand in a file for each.
+# shares (tsd_top.toml, tsd_top_eco1.toml, tsd_top_compact.toml and the 1 GHz
+# grade's tsd_top_ghz.toml): the SRAM, inserted scan, own faults, structure
+# and crossing lists. The slice's views and the modes with the grade's
+# settings stand in a file for each grade (tsd_top_grade_base.toml,
+# tsd_top_grade_ghz.toml), and the power feed points in a file for each outline.
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/model/fakeram_256x64.v"]
 
-[[macro]]
-name = "tsd_slice"
-lef = "build/views/tsd_slice.lef"
-gds = "build/flow-slice/results/asap7/tsd_slice/base/6_final.gds"
-lib = { slow = "build/views/tsd_slice_slow.lib", typical = "build/views/tsd_slice_typ.lib", fast = "build/views/tsd_slice_fast.lib" }
 
-[[mode]]
-name = "func"
-sdc = ["constraints/tsd_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tsd_top.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }

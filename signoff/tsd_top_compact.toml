@@ -2,7 +2,7 @@
 # a narrower spine, the same slice and the same netlist. The limits are the
 # locked ones of tsd_top, and the rest of the configuration is the top's
 # shared part with this outline's own power feed points.
-include = ["signoff/tsd_top.limits.toml", "signoff/tsd_top_common.toml", "signoff/tsd_top_compact_power.toml"]
+include = ["signoff/tsd_top.limits.toml", "signoff/tsd_top_common.toml", "signoff/tsd_top_grade_base.toml", "signoff/tsd_top_compact_power.toml"]
 design = "design.json"
 patience = 4
 

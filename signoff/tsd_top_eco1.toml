@@ -1,7 +1,7 @@
 # ECO 1 of tsd_top: input buffers at the mesh pins (plan, section ECO 1).
 # The limits are the locked ones of tsd_top, and the rest of the
 # configuration is the one that release 1.0's layout was signed off with.
-include = ["signoff/tsd_top.limits.toml", "signoff/tsd_top_common.toml", "signoff/tsd_top_power.toml"]
+include = ["signoff/tsd_top.limits.toml", "signoff/tsd_top_common.toml", "signoff/tsd_top_grade_base.toml", "signoff/tsd_top_power.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,6 +1,13 @@
 SLICE_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 PROJECT_DIR := $(abspath $(SLICE_FLOW_DIR)/../..)
 
+# GRADE
+# A variant named ghz* is the 1 GHz grade, every other release 1.2's; the SDC reads the grade's settings
+# (flow/grades.mk).
+include $(PROJECT_DIR)/flow/grades.mk
+SLICE_FLOW_GRADE := $(call grade_of,$(FLOW_VARIANT))
+$(foreach setting,$(GRADE_SETTINGS),$(eval export $(setting) = $(GRADE.$(SLICE_FLOW_GRADE).$(setting))))
+
 # DESIGN
 export DESIGN_NAME = tsd_slice
 export DESIGN_NICKNAME = tsd_slice

@@ -15,7 +15,8 @@ SLICE_NETLIST = $(SLICE_SYNTH_DIR)/tsd_slice.v
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/tsd_slice/$(SLICE_VARIANT)
 SLICE_LOGS = $(SLICE_WORK)/logs/asap7/tsd_slice/$(SLICE_VARIANT)
 SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/tsd_slice/$(SLICE_VARIANT)
-SLICE_VIEWS_DIR ?= $(SLICE_ROOT)/build/views
+# The grade ghz keeps its slice views apart (flow/grades.mk).
+SLICE_VIEWS_DIR ?= $(SLICE_ROOT)/build/views$(if $(filter ghz%,$(SLICE_VARIANT)),-ghz)
 
 # The platform's list, plus DFFHQx4, which has no scan twin. Scan flops and
 # clock gates come only from the scan swap and the RTL's own instances.
@@ -43,7 +44,7 @@ SLICE_SOURCES = $(foreach file,$(shell grep -v '^ *[#/]' $(SLICE_FILE_LIST) 2>/d
 # dates.
 $(SLICE_SYNTH_DIR)/inputs: slice-force
 	mkdir -p $(@D)
-	{ echo '$(SLICE_PARAMS)'; sha256sum $(SLICE_FILE_LIST) $(SLICE_SDC) $(SLICE_SOURCES) $(TOOLS_DIR)/synth.tcl; } > $@.new
+	{ echo '$(SLICE_PARAMS)' $(call grade_env,$(call grade_of,$(SLICE_VARIANT))); sha256sum $(SLICE_FILE_LIST) $(SLICE_SDC) $(SLICE_SOURCES) $(TOOLS_DIR)/synth.tcl; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: slice-force

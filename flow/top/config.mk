@@ -1,6 +1,13 @@
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_HOOKS := $(TOP_ROOT)/flow/top
 
+# GRADE
+# A variant named ghz* is the 1 GHz grade, every other release 1.2's; the SDC reads the grade's settings
+# (flow/grades.mk).
+include $(TOP_ROOT)/flow/grades.mk
+TOP_FLOW_GRADE := $(call grade_of,$(FLOW_VARIANT))
+$(foreach setting,$(GRADE_SETTINGS),$(eval export $(setting) = $(GRADE.$(TOP_FLOW_GRADE).$(setting))))
+
 export DESIGN_NAME = tsd_top
 export DESIGN_NICKNAME = tsd_top
 export PLATFORM = asap7
@@ -36,7 +43,7 @@ export TOP_SDC = $(TOP_ROOT)/constraints/tsd_top.sdc
 # The derivative compact (flow variants compact*) has the spine that TOP_COMPACT_SPINE gives, set in
 # flow/top/top.mk. Everything else is derived from the spine width: here the outline, and in the scripts
 # every position, by query of the database.
-TOP_COMPACT := $(filter compact%,$(FLOW_VARIANT))
+TOP_COMPACT := $(filter compact% ghz%,$(FLOW_VARIANT))
 export TOP_OUTLINE = $(if $(TOP_COMPACT),compact,release)
 export TOP_SPINE_WIDTH := $(if $(TOP_COMPACT),$(TOP_COMPACT_SPINE),129.6)
 
@@ -104,7 +111,7 @@ endif
 export PRE_CTS_TCL = $(TOP_HOOKS)/clock_trunk.tcl
 export POST_CTS_TCL = $(TOP_HOOKS)/post_cts.tcl
 export TOP_SCAN_REORDER_TCL = $(TOP_ROOT)/scripts/top_scan_reorder.tcl
-export TOP_SLICE_TREE_DIR = $(TOP_ROOT)/build/flow-top/targets
+export TOP_SLICE_TREE_DIR ?= $(TOP_ROOT)/build/flow-top/targets
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_CTS_MAX_SKEW = 40
 

@@ -9,8 +9,12 @@ TOP_THREADS ?= 4
 TOP_SDC := $(TOP_ROOT)/constraints/tsd_top.sdc
 TOP_SLICE_FILE_LIST ?= $(TOP_ROOT)/rtl/slice.f
 TOP_FILE_LIST ?= $(TOP_ROOT)/rtl/top.f
-TOP_VIEWS_DIR ?= $(TOP_ROOT)/build/views
-TOP_SLICE_RESULTS ?= $(TOP_ROOT)/build/flow-slice/results/asap7/tsd_slice/base
+# The grade ghz (flow variant ghz) has its own synthesis and takes the slice of its grade, its views and
+# its tree (flow/grades.mk). Its layout has the compact outline.
+TOP_GHZ = $(filter ghz,$(GRADE))
+TOP_GRADE_VARIANT = $(if $(TOP_GHZ),ghz,base)
+TOP_VIEWS_DIR ?= $(TOP_ROOT)/build/views$(if $(TOP_GHZ),-ghz)
+TOP_SLICE_RESULTS ?= $(TOP_ROOT)/build/flow-slice/results/asap7/tsd_slice/$(TOP_GRADE_VARIANT)
 TOP_SLICE_LEF ?= $(TOP_VIEWS_DIR)/tsd_slice.lef
 TOP_SLICE_SLOW_LIB ?= $(TOP_VIEWS_DIR)/tsd_slice_slow.lib
 TOP_SLICE_FAST_LIB ?= $(TOP_VIEWS_DIR)/tsd_slice_fast.lib
@@ -21,9 +25,10 @@ TOP_COMPACT_SPINE ?= 88.896
 TOP_COMPACT_LANE ?= 10.368
 TOP_COMPACT_DENSITY ?= 0.40
 TOP_COMPACT_RC_TARGET ?= 0.9
-# Synthesis is the same for every variant: base's netlist, which the other layouts copy.
-TOP_SYNTH_DIR = $(TOP_WORK)/synth/base
-TOP_BASE_RESULTS = $(TOP_WORK)/results/asap7/tsd_top/base
+# Synthesis is the same for every variant of a grade: base's netlist, which the other layouts of
+# release 1.2's grade copy, and ghz's own.
+TOP_SYNTH_DIR = $(TOP_WORK)/synth/$(TOP_GRADE_VARIANT)
+TOP_BASE_RESULTS = $(TOP_WORK)/results/asap7/tsd_top/$(TOP_GRADE_VARIANT)
 TOP_SYNTH_NETLIST = $(TOP_BASE_RESULTS)/1_synth.v
 TOP_RESULTS = $(TOP_WORK)/results/asap7/tsd_top/$(TOP_VARIANT)
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/tsd_top/$(TOP_VARIANT)
@@ -40,6 +45,8 @@ top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TOP_COMPACT_SPINE=$(TOP_COMPACT_SPINE) TOP_COMPACT_LANE=$(TOP_COMPACT_LANE) \
   TOP_COMPACT_DENSITY=$(TOP_COMPACT_DENSITY) TOP_COMPACT_RC_TARGET=$(TOP_COMPACT_RC_TARGET) \
   TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_SLOW_LIB=$(TOP_SLICE_SLOW_LIB) TOP_SLICE_FAST_LIB=$(TOP_SLICE_FAST_LIB) \
+  TOP_SLICE_TYP_LIB=$(TOP_VIEWS_DIR)/tsd_slice_typ.lib TOP_SLICE_GDS=$(TOP_SLICE_RESULTS)/6_final.gds \
+  TOP_SLICE_SCAN_CHAINS=$(TOP_SLICE_RESULTS)/scan_chains.txt TOP_SLICE_TREE_DIR=$(TOP_SLICE_TREE_DIR) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_FLOW = $(call top_flow,$(TOP_VARIANT))
 
@@ -50,8 +57,9 @@ TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/tsd_top/$(TOP_FINAL_VARIANT)
 
 # What depends on the outline is kept apart for each: TOP_FINAL_VARIANT=compact names the compact top's
 # hand-off folder, flat timing, targets and sign-off configuration.
-TOP_FINAL_COMPACT = $(filter compact%,$(TOP_FINAL_VARIANT))
-TOP_OUTLINE_SUFFIX = $(if $(TOP_FINAL_COMPACT),_compact)
+# TOP_FINAL_VARIANT=ghz names the grade's, which has the compact outline.
+TOP_FINAL_COMPACT = $(filter compact% ghz%,$(TOP_FINAL_VARIANT))
+TOP_OUTLINE_SUFFIX = $(if $(filter ghz%,$(TOP_FINAL_VARIANT)),_ghz,$(if $(TOP_FINAL_COMPACT),_compact))
 
 .PHONY: top-synth top-floorplan top-place top-ci-early top-timing top-congestion top-ir top-floorplan-image top-placed-image \
   top-cts top-grt top-route top-final top-flat-timing top-flat-timing-bad-input top-targets top-routed-image top-eco-image top-views top-signoff
@@ -67,8 +75,8 @@ TOP_SOURCES = $(foreach file,$(shell grep -hv '^ *[#/]' $(TOP_SLICE_FILE_LIST) $
 # follows content, not dates.
 $(TOP_SYNTH_DIR)/inputs: top-force | $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB)
 	mkdir -p $(@D)
-	sha256sum $(TOP_SLICE_FILE_LIST) $(TOP_FILE_LIST) $(TOP_SOURCES) $(TOP_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) \
-	  $(TOOLS_DIR)/synth.tcl > $@.new
+	{ echo $(call grade_env,$(GRADE)); sha256sum $(TOP_SLICE_FILE_LIST) $(TOP_FILE_LIST) $(TOP_SOURCES) $(TOP_SDC) \
+	  $(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOOLS_DIR)/synth.tcl; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: top-force
@@ -126,9 +134,10 @@ top-timing:
 
 # CLOCK TREE AND ROUTING
 # The balance of the partitions against the hub takes the slice's own tree, measured on its routed layout.
-TOP_SLICE_TREE = $(foreach corner,slow fast,$(TOP_WORK)/targets/slice_tree_$(corner).txt)
+TOP_SLICE_TREE_DIR = $(TOP_WORK)/targets$(if $(TOP_GHZ),-ghz)
+TOP_SLICE_TREE = $(foreach corner,slow fast,$(TOP_SLICE_TREE_DIR)/slice_tree_$(corner).txt)
 
-$(TOP_SLICE_TREE): $(TOP_WORK)/targets/slice_tree_%.txt: $(TOP_SLICE_RESULTS)/6_final.odb $(TOP_SLICE_RESULTS)/6_final.spef
+$(TOP_SLICE_TREE): $(TOP_SLICE_TREE_DIR)/slice_tree_%.txt: $(TOP_SLICE_RESULTS)/6_final.odb $(TOP_SLICE_RESULTS)/6_final.spef
 	mkdir -p $(@D)
 	$(TOP_TARGETS) TOP_TARGETS_DIR=$(@D) TOP_TARGETS_STEP=slice TOP_TARGETS_CORNER=$* $(OPENROAD_EXE) -exit -no_init -threads $(TOP_THREADS) \
 	  $(TOP_ROOT)/scripts/top_targets.tcl > $(@D)/slice_$*.log 2>&1 || { tail -5 $(@D)/slice_$*.log; exit 1; }
@@ -185,8 +194,8 @@ top-ir:
 # The feed points of sign-off's drop analysis depend on the outline, so each outline has its own file,
 # written from the routed top of TOP_VARIANT by the static drop analysis. top-power-sources writes it
 # again, and check-power-sources compares it with the committed one.
-TOP_VARIANT_COMPACT = $(filter compact%,$(TOP_VARIANT))
-TOP_POWER_SOURCES = $(TOP_ROOT)/signoff/tsd_top$(if $(TOP_VARIANT_COMPACT),_compact)_power.toml
+TOP_VARIANT_COMPACT = $(filter compact% ghz%,$(TOP_VARIANT))
+TOP_POWER_SOURCES = $(TOP_ROOT)/signoff/tsd_top$(if $(filter ghz%,$(TOP_VARIANT)),_ghz,$(if $(TOP_VARIANT_COMPACT),_compact))_power.toml
 TOP_POWER_SOURCES_NEW = $(TOP_REPORTS)/6_final/tsd_top_power.toml
 
 .PHONY: top-power-sources check-power-sources
@@ -257,10 +266,10 @@ top-flat-timing-bad-input:
 # TARGETS
 # Skew and insertion through both levels, with the slice's own tree from its own layout, Vt share,
 # utilization, routing layers and the drop of both levels from their sign-off runs.
-TOP_SIGNOFF_NAME ?= $(if $(TOP_FINAL_COMPACT),tsd_top_compact,tsd_top_eco1)
+TOP_SIGNOFF_NAME ?= $(if $(filter ghz%,$(TOP_FINAL_VARIANT)),tsd_top_ghz,$(if $(TOP_FINAL_COMPACT),tsd_top_compact,tsd_top_eco1))
 TOP_TARGETS_DIR ?= $(TOP_WORK)/targets$(TOP_OUTLINE_SUFFIX)
 TOP_SIGNOFF_REPORT ?= $(TOP_ROOT)/build/signoff/$(TOP_SIGNOFF_NAME)/report.json
-SLICE_SIGNOFF_REPORT ?= $(TOP_ROOT)/build/signoff/tsd_slice/report.json
+SLICE_SIGNOFF_REPORT ?= $(TOP_ROOT)/build/signoff/tsd_slice$(if $(TOP_GHZ),_ghz)/report.json
 TOP_TARGETS = TOP_TARGETS_DIR=$(TOP_TARGETS_DIR) TOP_FINAL=$(TOP_FINAL_RESULTS) SLICE_FINAL=$(TOP_SLICE_RESULTS) \
   TOP_SLICE_SDC=$(TOP_ROOT)/constraints/tsd_slice.sdc TOP_SDC=$(TOP_SDC) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   TOP_SLICE_VIEWS=$(TOP_VIEWS_DIR) TOP_SIGNOFF_REPORT=$(TOP_SIGNOFF_REPORT) SLICE_SIGNOFF_REPORT=$(SLICE_SIGNOFF_REPORT)
