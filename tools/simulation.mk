@@ -30,18 +30,21 @@ $(SIM_ROOT)/build/scan/cells.v: $(SCAN_CELL_LIBS)
 	mkdir -p $(dir $@)
 	$(SYNTH_EXE) models $(foreach lib,$^,--lib $(lib)) -o $@ > $(dir $@)/models.log 2>&1
 
+# Each grade's slice (SLICE_VARIANT) keeps its own log.
+SCAN_SLICE_NAME = slice$(if $(filter ghz%,$(SLICE_VARIANT)),_ghz)
+
 scan-shift-slice: $(SIM_ROOT)/build/scan/cells.v
 	cd $(SIM_ROOT) && $(SIM_EXE) sim build/scan/cells.v tests/models/ICGx1_ASAP7_75t_L.v rtl/model/fakeram_256x64.v \
 	  $(SLICE_RESULTS)/6_final.v tb/tsd_scan_shift_tb.sv --top tsd_scan_shift_tb \
 	  $$(awk '{count[$$1]++} END {for (chain in count) printf "+length_%d=%d ", chain, count[chain]}' $(SLICE_RESULTS)/scan_chains.txt) \
-	  > build/scan/slice.log 2>&1; \
-	  status=$$?; grep '^SCAN' build/scan/slice.log | tail -3; \
-	  test $$status = 0 && grep -q '^SCAN PASS' build/scan/slice.log
+	  > build/scan/$(SCAN_SLICE_NAME).log 2>&1; \
+	  status=$$?; grep '^SCAN' build/scan/$(SCAN_SLICE_NAME).log | tail -3; \
+	  test $$status = 0 && grep -q '^SCAN PASS' build/scan/$(SCAN_SLICE_NAME).log
 
 .PHONY: scan-shift-top
 
-# Shift through all 73 chains of a top's netlist (ECO 1's unless told otherwise), with the slice's
-# final netlist in each partition. The lengths come from both chain listings.
+# Shift through all 73 chains of a top's netlist (ECO 1's unless told otherwise), with the final netlist
+# of the slice of its grade in each partition. The lengths come from both chain listings.
 # Each chain's parity comes from its trace through the netlists, since the
 # repair can leave pairs of inverters on a scan path.
 SCAN_TOP_THREADS ?= 2
@@ -50,10 +53,10 @@ SCAN_TOP_NAME = top$(TOP_OUTLINE_SUFFIX)
 
 scan-shift-top: $(SIM_ROOT)/build/scan/cells.v
 	cd $(SIM_ROOT) && awk -v table=build/scan/$(SCAN_TOP_NAME)_chains.txt -f scripts/scan_chain_trace.awk \
-	  $(SLICE_RESULTS)/scan_chains.txt $(TOP_FINAL_RESULTS)/scan_chains.txt $(SLICE_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.v \
+	  $(TOP_SLICE_RESULTS)/scan_chains.txt $(TOP_FINAL_RESULTS)/scan_chains.txt $(TOP_SLICE_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.v \
 	  > build/scan/$(SCAN_TOP_NAME)_chains.f
 	cd $(SIM_ROOT) && $(SIM_EXE) sim --threads $(SCAN_TOP_THREADS) --build-threads $(SCAN_TOP_THREADS) -D SCAN_TOP build/scan/cells.v tests/models/ICGx1_ASAP7_75t_L.v \
-	  rtl/model/fakeram_256x64.v $(SLICE_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.v tb/tsd_scan_shift_tb.sv \
+	  rtl/model/fakeram_256x64.v $(TOP_SLICE_RESULTS)/6_final.v $(TOP_FINAL_RESULTS)/6_final.v tb/tsd_scan_shift_tb.sv \
 	  --top tsd_scan_shift_tb -f build/scan/$(SCAN_TOP_NAME)_chains.f > build/scan/$(SCAN_TOP_NAME).log 2>&1; \
 	  status=$$?; grep '^SCAN' build/scan/$(SCAN_TOP_NAME).log | tail -3; \
 	  test $$status = 0 && grep -q '^SCAN PASS' build/scan/$(SCAN_TOP_NAME).log
