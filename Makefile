@@ -8,18 +8,19 @@ HANDOFF_DIR = $(BUILD)/handoff
 
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/flow/grades.mk
+# The grade of this call, from the variants that it names (flow/grades.mk), and its settings for every
+# command that reads an SDC.
+GRADE = $(call grade_of,$(SLICE_VARIANT) $(TOP_VARIANT) $(TOP_FINAL_VARIANT))
+$(foreach setting,$(GRADE_SETTINGS),$(eval export $(setting) = $$(GRADE.$$(GRADE).$(setting))))
+
 include $(ROOT)/tools/equivalence.mk
 include $(ROOT)/tools/simulation.mk
 include $(ROOT)/flow/slice/slice.mk
 include $(ROOT)/flow/top/top.mk
 include $(ROOT)/flow/handoff.mk
 include $(ROOT)/eco/eco.mk
+include $(ROOT)/flow/releases.mk
 -include $(ROOT)/model/model.mk
-
-# The grade of this call, from the variants that it names (flow/grades.mk), and its settings for every
-# command that reads an SDC.
-GRADE = $(call grade_of,$(SLICE_VARIANT) $(TOP_VARIANT) $(TOP_FINAL_VARIANT))
-$(foreach setting,$(GRADE_SETTINGS),$(eval export $(setting) = $$(GRADE.$$(GRADE).$(setting))))
 
 .PHONY: help ci ci-function ci-slice-flow ci-equivalence ci-early ci-early-compact ci-floorplan ci-floorplan-top \
   ci-floorplan-compact-damaged signoff views
