@@ -45,18 +45,33 @@ equivalence_rejects_bad_netlist() {
   grep 'NOT-EQUIVALENT' build/equivalence/damaged/equivalence.log
 }
 
-# Every sign-off configuration, ECO 1's and the compact top's too, must be
-# readable. A shared part (*_common.toml, and each outline's feed points in
-# *_power.toml) is read through the configurations that include it.
+# Every sign-off configuration, ECO 1's, the compact top's and the 1 GHz
+# grade's too, must be readable. A shared part (*_common.toml, each grade's
+# slice and modes in *_grade_*.toml, each outline's feed points in
+# *_power.toml) is read through the configurations that include it. The
+# grade's design files must be those that scripts/grade_designs.py writes.
 validate_configurations() {
   local file
   for file in signoff/*.toml; do
-    case $file in *_common.toml | *_power.toml) continue ;; esac
+    case $file in *_common.toml | *_grade_*.toml | *_power.toml) continue ;; esac
     signoff validate "$file" || return 1
   done
+  python3 scripts/grade_designs.py --check
+  python3 scripts/check_grades.py
+}
+
+# The grade check must reject a settings file whose ghz output budget differs from the configurations'.
+grades_reject_bad_settings() {
+  sed 's/^GRADE.ghz.TSD_SLICE_OUTPUT_PS = .*/GRADE.ghz.TSD_SLICE_OUTPUT_PS = 720/' flow/grades.mk > build/ci/bad_grades.mk
+  ! cmp -s flow/grades.mk build/ci/bad_grades.mk || return 1
+  if python3 scripts/check_grades.py --grades build/ci/bad_grades.mk > build/ci/bad_grades.out; then
+    return 1
+  fi
+  grep 'FAIL, 2 misses' build/ci/bad_grades.out
 }
 
 step configurations validate_configurations
+step configurations_bad_input grades_reject_bad_settings
 
 # FUNCTION
 # The function checks read the RTL and the benches alone, so they run beside the layouts' steps.

@@ -12,12 +12,12 @@ gds = "build/flow-slice/results/asap7/tsd_slice/ghz/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/tsd_slice.sdc"]
-vars = { TSD_CORE_PERIOD_PS = "1000", TSD_SLICE_INPUT_PS = "800", TSD_SLICE_SCAN_INPUT_PS = "800", TSD_SLICE_OUTPUT_PS = "700" }
+vars = { TSD_CORE_PERIOD_PS = "1000", TSD_SLICE_INPUT_PS = "700", TSD_SLICE_SCAN_INPUT_PS = "800", TSD_SLICE_OUTPUT_PS = "700" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/tsd_slice.sdc"]
-vars = { TSD_CORE_PERIOD_PS = "1000", TSD_SLICE_INPUT_PS = "800", TSD_SLICE_SCAN_INPUT_PS = "800", TSD_SLICE_OUTPUT_PS = "700" }
+vars = { TSD_CORE_PERIOD_PS = "1000", TSD_SLICE_INPUT_PS = "700", TSD_SLICE_SCAN_INPUT_PS = "800", TSD_SLICE_OUTPUT_PS = "700" }
 
 # The slice's links at its own ports, which the top's bench cannot see, at the grade's period
 [[extra_bench]]
@@ -38,7 +38,7 @@ load_ff = 10.0
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.8]
+input_ns = [0.0, 0.7]
 output_ns = [0.0, 0.7]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
