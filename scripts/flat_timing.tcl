@@ -112,17 +112,21 @@ foreach pair {{0 1} {2 3} {4 5} {6 7}} {
 }
 
 # PARTITION BUDGETS
-# Port budgets of the slices, from the mean clock arrival at the registers
-# (here of both levels): outside each input at most 800 ps in func and
-# 4000 ps in shift, inside each output (clock to pin) at most 341 ps and
-# 5965 ps. Each bus reports its worst bit on either side.
+# The slices' budgets of the grade (flow/grades.mk), from the mean clock
+# arrival at the registers (here of both levels): outside each input, the
+# scan inputs by their own figure, and inside each output (clock to pin)
+# what the period leaves after the output budget and 35 ps of uncertainty.
+# Shift takes 4000 ps outside either way. Each bus reports its worst bit on
+# either side.
 set mean [mean_clock_arrival core_clk]
 report_line [format "mean clock arrival at the registers of both levels: %.1f ps" $mean]
 if {$mode eq "func"} {
-  set outside 800.0
-  set inside 341.0
+  set outside [expr {double($::env(TSD_SLICE_INPUT_PS))}]
+  set scan_outside [expr {double($::env(TSD_SLICE_SCAN_INPUT_PS))}]
+  set inside [expr {$::env(TSD_CORE_PERIOD_PS) - 35.0 - $::env(TSD_SLICE_OUTPUT_PS)}]
 } else {
   set outside 4000.0
+  set scan_outside 4000.0
   set inside 5965.0
 }
 
@@ -177,7 +181,7 @@ foreach index {0 1 2 3 4 5 6 7} {
     }
     if {$direction eq "input"} {
       set side outside
-      set limit $outside
+      set limit [expr {$bus eq "scan_in" ? $scan_outside : $outside}]
       set early_limit $outside_early
     } else {
       set side inside
