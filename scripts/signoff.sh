@@ -16,15 +16,19 @@ build() {
   step "$@" || { wait; summary; exit 1; }
 }
 
+# The slice's checks in one grade: base (release 1.2's) or ghz, named by its
+# flow variant.
 slice_checks() {
-  step slice_signoff make slice-signoff SLICE_THREADS="$check_threads" \
-    SLICE_SIGNOFF_ARGS="--out build/signoff/tsd_slice $record $release"
-  step slice_targets make slice-targets SLICE_THREADS="$check_threads"
-  step slice_scan_shift make scan-shift-slice
+  local variant=$1 name=tsd_slice
+  if [ "$variant" = ghz ]; then name=tsd_slice_ghz; fi
+  step ${name}_signoff make slice-signoff SLICE_VARIANT="$variant" SLICE_THREADS="$check_threads" \
+    SLICE_SIGNOFF_ARGS="--out build/signoff/$name $record $release"
+  step ${name}_targets make slice-targets SLICE_VARIANT="$variant" SLICE_THREADS="$check_threads"
+  step ${name}_scan_shift make scan-shift-slice SLICE_VARIANT="$variant"
 }
 
-# The project's own checks on one top: ECO 1's (release 1.1's outline) or
-# the compact outline's, named by its flow variant.
+# The project's own checks on one top: ECO 1's (release 1.1's outline), the
+# compact outline's or the 1 GHz grade's, named by its flow variant.
 top_checks() {
   local variant=$1
   step top_flat_timing_$variant make top-flat-timing TOP_FINAL_VARIANT="$variant" TOP_THREADS="$check_threads"
@@ -41,39 +45,54 @@ top_signoff() {
   step top_targets_$variant make top-targets TOP_FINAL_VARIANT="$variant" TOP_THREADS="$check_threads"
 }
 
-# SLICE
+# SLICES
 build slice_layout make slice-final SLICE_THREADS="$threads"
 build slice_views make slice-views SLICE_THREADS="$threads"
+build slice_ghz_layout make slice-final SLICE_VARIANT=ghz SLICE_THREADS="$threads"
+build slice_ghz_views make slice-views SLICE_VARIANT=ghz SLICE_THREADS="$threads"
 
-# TOP
-# Two tops are built from the one netlist. Release 1.1's is ECO 1 on the
-# release 1.0 layout (signoff/tsd_top_eco1.toml), and both of its routed DEFs
-# must equal the releases'. The compact outline is laid out by the flow
-# alone (signoff/tsd_top_compact.toml). The slice's checks run beside the
-# tops' layouts. A top's sign-off run reads the slice's report (check
-# levels), so both wait for it. They run one after the other: side by side,
-# on eight threads each, they ran out of the machine's 47 GB twice (the
+# TOPS
+# Three tops are built. Release 1.1's is ECO 1 on the release 1.0 layout,
+# and both of its routed DEFs must equal the releases'. Release 1.2's compact
+# outline is laid out by the flow alone, and its routed DEF and the slice's
+# must equal release 1.2's. The 1 GHz grade's top has the compact outline,
+# its own netlist and the grade's slice. Release 1.1's top is signed off by
+# make top-signoff alone (its last whole run is release 1.2's), since five
+# sign-off runs do not fit one session.
+#
+# A top's sign-off run reads its slice's report (check levels), so it waits
+# for that slice's run. The tops' runs go one after the other: side by side,
+# on eight threads each, two of them ran out of the machine's 47 GB (the
 # kernel killed a routing tile of 15 GB and the run's own process of 14.6 GB,
-# beside the other run's 10 GB). The targets script
-# reads both levels' reports for the drop.
-group slice slice_checks
+# beside the other run's 10 GB). The grade's slice is signed off beside the
+# compact top's run. The targets script reads both levels' reports for the
+# drop.
+group slice slice_checks base
 slice_group=$!
 build top_layout make top-final TOP_THREADS="$threads"
 build top_eco_start make eco-start
 build top_eco make eco1 TOP_THREADS="$threads"
 build top_eco_release make eco1-release
 build top_compact_layout make top-final TOP_VARIANT=compact TOP_THREADS="$threads"
-# Both tops' shift simulations read one set of cell models, written once here.
+build release_1_2 make release-1.2
+build top_ghz_layout make top-final TOP_VARIANT=ghz TOP_THREADS="$threads"
+# The tops' shift simulations read one set of cell models, written once here.
 build scan_cells make "$PWD/build/scan/cells.v"
 group top_eco1 top_checks eco1
 eco1_group=$!
 group top_compact top_checks compact
 compact_group=$!
+group top_ghz top_checks ghz
+ghz_group=$!
 step fourstate make fourstate
 collect "$slice_group" slice
 collect "$eco1_group" top_eco1
 collect "$compact_group" top_compact
-top_signoff eco1
+collect "$ghz_group" top_ghz
+group slice_ghz slice_checks ghz
+slice_ghz_group=$!
 top_signoff compact
+collect "$slice_ghz_group" slice_ghz
+top_signoff ghz
 
 summary

@@ -163,8 +163,11 @@ slice-image: $(SLICE_RESULTS)/$(SLICE_IMAGE_STAGE).def
 # --only layout,timing,decks,logic --out build/signoff/slice-layout.
 SLICE_SIGNOFF_ARGS ?=
 
+# SLICE_VARIANT=ghz signs off the 1 GHz grade's slice (signoff/tsd_slice_ghz.toml).
+SLICE_SIGNOFF_NAME = tsd_slice$(if $(filter ghz%,$(SLICE_VARIANT)),_ghz)
+
 slice-signoff:
-	cd $(SLICE_ROOT) && signoff run signoff/tsd_slice.toml -j $(SLICE_THREADS) $(SLICE_SIGNOFF_ARGS)
+	cd $(SLICE_ROOT) && signoff run signoff/$(SLICE_SIGNOFF_NAME).toml -j $(SLICE_THREADS) $(SLICE_SIGNOFF_ARGS)
 
 # The including Makefile keeps its own default goal.
 .DEFAULT_GOAL := $(SLICE_INCLUDER_GOAL)
