@@ -3,7 +3,7 @@ set ::env(CORNERS) $::target_corner
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(SET_RC_TCL)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

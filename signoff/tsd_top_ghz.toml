@@ -5,10 +5,14 @@ include = ["signoff/tsd_top_ghz.limits.toml", "signoff/tsd_top_common.toml", "si
 design = "designs/tsd_top_ghz.json"
 patience = 4
 
+# The flow variant; a study of the grade's layout names its own with -D variant=NAME.
+[vars]
+variant = "ghz"
+
 [files]
 synth = "build/flow-top/results/asap7/tsd_top/ghz/1_synth.v"
-def = "build/flow-top/results/asap7/tsd_top/ghz/6_final.def"
-gds = "build/flow-top/results/asap7/tsd_top/ghz/6_final.gds"
+def = "build/flow-top/results/asap7/tsd_top/$variant/6_final.def"
+gds = "build/flow-top/results/asap7/tsd_top/$variant/6_final.gds"
 
 # Hold slack of at least 7.2 ps, the tolerance of the top's timing model check. The die goal is the
 # locked limits' outline goal.

@@ -18,6 +18,13 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/tsd_slice.sdc
 # read the SDC under this name, in the mode that SIGNOFF_MODE gives.
 export SLICE_SDC = $(PROJECT_DIR)/constraints/tsd_slice.sdc
 
+# WIRE ESTIMATE
+# The 1 GHz grade estimates wires with per-layer values fitted against extraction (finding E1, run
+# record ghz-02-rc); release 1.2's grade keeps the kit's.
+ifeq ($(SLICE_FLOW_GRADE),ghz)
+override export SET_RC_TCL = $(PROJECT_DIR)/flow/rc/ghz_slice_rc.tcl
+endif
+
 # LIBRARIES
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC

@@ -7,7 +7,7 @@ set ::env(CORNERS) $report_corner
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(SET_RC_TCL)
 set stage_number [string index $::env(STAGE) 0]
 if {$stage_number >= 4} {
   set ::clock_tree_built 1

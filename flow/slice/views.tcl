@@ -5,7 +5,7 @@ set ::env(CORNERS) $view_corner
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(STAGE).odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(SET_RC_TCL)
 
 # The abstract is written before extraction, which leaves the wires out of
 # the database.

@@ -13,6 +13,13 @@ export DESIGN_NICKNAME = tsd_top
 export PLATFORM = asap7
 export NUM_CORES = 4
 
+# WIRE ESTIMATE
+# The 1 GHz grade estimates wires with per-layer values fitted against extraction (finding E1, run
+# record ghz-02-rc); release 1.2's grade keeps the kit's.
+ifeq ($(TOP_FLOW_GRADE),ghz)
+override export SET_RC_TCL = $(TOP_ROOT)/flow/rc/ghz_top_rc.tcl
+endif
+
 # LIBRARIES
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
@@ -71,6 +78,9 @@ export PDN_TCL = $(TOP_HOOKS)/pdn.tcl
 # Where the M7 pairs count from (flow/top/pdn.tcl): release 1.1's database keeps the core's edge, the
 # compact outline counts from the column centre lines.
 export TOP_PDN_M7_ANCHOR = $(if $(TOP_COMPACT),columns,core)
+# Width of the M8 and M9 straps: release 1.2's 1.6 um, and for the 1 GHz grade the width that its drop at
+# 1 GHz power asks for (power document, 1 GHz grade).
+export TOP_PDN_MESH_WIDTH ?= $(if $(filter ghz,$(TOP_FLOW_GRADE)),2.0,1.6)
 
 # SCAN
 # Flops become scan flops once the floorplan stands, and are stitched by

@@ -73,10 +73,11 @@ if { $::env(TOP_PDN_M7_ANCHOR) eq "core" } {
 }
 
 # MESH
-# Straps of 1.6 um with their centres 4 um apart, VDD and VSS in turn, on both layers. The bumps of each
-# supply stand 40 um apart on its own straps; the derivation is in the power document.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 8.0 -offset 2.92 -starts_with POWER -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 8.0 -offset 2.92 -starts_with POWER -extend_to_boundary
+# Straps of TOP_PDN_MESH_WIDTH with their centres 4 um apart, VDD and VSS in turn, on both layers. The
+# bumps of each supply stand 40 um apart on its own straps; the derivation is in the power document.
+set mesh_width $::env(TOP_PDN_MESH_WIDTH)
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch 8.0 -offset 2.92 -starts_with POWER -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch 8.0 -offset 2.92 -starts_with POWER -extend_to_boundary
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
