@@ -121,3 +121,55 @@ In ``shift`` the top's port budget is 3.0 ns each way, and its path between
 a top scan port and a slice pin adds at most about 0.5 ns of spine wire, so
 4.0 ns outside each slice pin covers it. The slice keeps almost 6 ns, which
 its chains never need.
+
+1 GHz grade
+-----------
+
+The grade ``ghz`` runs ``core_clk`` at 1.000 ns, so 176 ps less is shared
+between the two sides of every partition port. The settings stand in
+``flow/grades.mk`` and reach the SDC as ``TSD_SLICE_INPUT_PS``,
+``TSD_SLICE_SCAN_INPUT_PS`` and ``TSD_SLICE_OUTPUT_PS``. One budget for both
+directions no longer fits, because the scan inputs of chains 0 to 63 come
+from the top edge and need more of the period outside the slice than any
+output may take. We therefore set the budgets by direction, and give the scan
+inputs their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ports
+     - outside, max
+     - left to the slice
+     - used outside, worst of eight slices (SS)
+     - used inside (SS)
+   * - ``func``
+     - inputs but ``scan_in`` and ``core_clk``
+     - 700 ps
+     - 1000 - 35 - 700 = 265 ps
+     - 603 ps (``core_rst_n``), 346 ps on the links
+     - about 100 ps (port buffer, wire, setup)
+   * - ``func``
+     - ``scan_in[*]``
+     - 800 ps
+     - 165 ps
+     - 682 ps
+     - about 100 ps
+   * - ``func``
+     - every output
+     - 700 ps
+     - 265 ps, clock to pin
+     - 
+     - 184 ps (``cfg_out``)
+   * - ``shift``
+     - every port
+     - 4000 ps
+     - 5965 ps
+     -
+     -
+
+The outside figures come from flat timing of the grade's first layouts (both
+levels routed at 1.000 ns, all eight slices, late side at SS). Each budget
+keeps about 100 ps above the worst use outside, and the slice's share keeps
+at least 65 ps above its stub. Release 1.2's grade keeps 800 ps for every
+port, which the same settings give it. Hold budgets stay at 0 ps, as above.

@@ -68,9 +68,10 @@ check-top-model-driven-bad: $(TOP_MODEL_BAD_DIR)/views/tsd_top_fast.lib
 
 # MESH PIN TABLE
 # The table of the integration notes is rebuilt from the hand-off LEF of both tops, whose mesh pins must
-# lie alike from the notch's inner corner, and must equal the committed one. The bad-input target is
+# lie alike from the notch's inner corner, and must equal the committed one. The 1 GHz grade's top is
+# compared too. The bad-input target is
 # expected to fail: it moves req0_valid of release 1.1 from the notch to the die's left edge.
-MESH_PIN_HANDOFFS ?= tsd_top tsd_top_compact
+MESH_PIN_HANDOFFS ?= tsd_top tsd_top_compact tsd_top_ghz
 MESH_PIN_LEF ?= $(HANDOFF_DIR)/tsd_top/tsd_top.lef
 MESH_PIN_DIR ?= $(HANDOFF_ROOT)/build/mesh_pins
 MESH_PIN_TABLE = python3 $(HANDOFF_ROOT)/scripts/mesh_pin_table.py
@@ -102,7 +103,9 @@ HANDOFF_SDC_CHECK_DIR ?= $(HANDOFF_ROOT)/build/handoff-sdc$(TOP_OUTLINE_SUFFIX)
 HANDOFF_SDC_LEVELS ?= tsd_top tsd_slice
 HANDOFF_SDC_MODES = func shift
 HANDOFF_SDC_CORNERS = slow fast
-handoff_level_dir = $(if $(filter tsd_top,$(1)),$(TOP_HANDOFF_DIR),$(HANDOFF_DIR)/$(1))
+# The 1 GHz grade's slice (SLICE_VARIANT=ghz) has a hand-off folder of its own.
+SLICE_HANDOFF_DIR = $(HANDOFF_DIR)/tsd_slice$(if $(filter ghz%,$(SLICE_VARIANT)),_ghz)
+handoff_level_dir = $(if $(filter tsd_top,$(1)),$(TOP_HANDOFF_DIR),$(SLICE_HANDOFF_DIR))
 HANDOFF_SDC_FILES = $(foreach level,$(HANDOFF_SDC_LEVELS),$(foreach mode,$(HANDOFF_SDC_MODES),\
   $(foreach corner,$(HANDOFF_SDC_CORNERS),$(call handoff_level_dir,$(level))/$(level)_$(mode)_$(corner).sdc)))
 HANDOFF_SDC_SESSION = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 HANDOFF_SLICE_VIEWS=$(TOP_VIEWS_DIR)
@@ -130,7 +133,7 @@ $(TOP_HANDOFF_DIR)/tsd_top_%.sdc: $(HANDOFF_ROOT)/constraints/tsd_top.sdc $(TOP_
   $(TOP_FINAL_RESULTS)/6_final.spef $(HANDOFF_SDC_SCRIPTS)
 	$(call handoff_sdc,tsd_top,$*,$@)
 
-$(HANDOFF_DIR)/tsd_slice/tsd_slice_%.sdc: $(HANDOFF_ROOT)/constraints/tsd_slice.sdc $(SLICE_RESULTS)/6_final.odb \
+$(SLICE_HANDOFF_DIR)/tsd_slice_%.sdc: $(HANDOFF_ROOT)/constraints/tsd_slice.sdc $(SLICE_RESULTS)/6_final.odb \
   $(SLICE_RESULTS)/6_final.spef $(HANDOFF_SDC_SCRIPTS)
 	$(call handoff_sdc,tsd_slice,$*,$@)
 
@@ -188,16 +191,18 @@ check-handoff-sdc-damaged: $(HANDOFF_DIR)/tsd_slice/tsd_slice_func_slow.sdc
 
 # HAND-OFF OF EACH LEVEL
 # handoff-top writes and checks the top that TOP_FINAL_VARIANT names: eco1 is release 1.1 in
-# build/handoff/tsd_top, compact the compact top in build/handoff/tsd_top_compact.
+# build/handoff/tsd_top, compact the compact top in build/handoff/tsd_top_compact, ghz the 1 GHz grade's
+# in build/handoff/tsd_top_ghz. handoff-slice with SLICE_VARIANT=ghz writes the grade's slice in
+# build/handoff/tsd_slice_ghz.
 .PHONY: handoff-slice handoff-top
 
 handoff-slice: slice-views
-	mkdir -p $(HANDOFF_DIR)/tsd_slice
-	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF_DIR)/tsd_slice/tsd_slice.gds
-	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF_DIR)/tsd_slice/tsd_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF_DIR)/tsd_slice/tsd_slice.spef
-	cp $(SLICE_RESULTS)/scan_chains.txt $(HANDOFF_DIR)/tsd_slice/scan_chains.txt
-	cp $(SLICE_VIEWS_DIR)/tsd_slice.lef $(SLICE_VIEWS_DIR)/tsd_slice_*.lib $(HANDOFF_DIR)/tsd_slice/
+	mkdir -p $(SLICE_HANDOFF_DIR)
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_HANDOFF_DIR)/tsd_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_HANDOFF_DIR)/tsd_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_HANDOFF_DIR)/tsd_slice.spef
+	cp $(SLICE_RESULTS)/scan_chains.txt $(SLICE_HANDOFF_DIR)/scan_chains.txt
+	cp $(SLICE_VIEWS_DIR)/tsd_slice.lef $(SLICE_VIEWS_DIR)/tsd_slice_*.lib $(SLICE_HANDOFF_DIR)/
 	$(MAKE) -f $(HANDOFF_ROOT)/Makefile handoff-sdc check-handoff-sdc HANDOFF_SDC_LEVELS=tsd_slice
 
 handoff-top: top-views
