@@ -22,7 +22,8 @@ its boundary drivers and loads. The compact top reads the slice's release
 all eight slices from the slice's routed netlist, each with the slice's
 SPEF. Each session writes every endpoint with negative slack to
 ``LEVEL_CORNER.csv`` (endpoint, startpoint, slack, group), the worst path of
-each class to ``LEVEL_CORNER.CLASS.rpt`` and a summary line.
+each class to ``LEVEL_CORNER.CLASS.rpt``, the parasitic annotation report
+and a summary line.
 ``scripts/endpoint_classes.py`` sorts the lists and writes
 ``classes.txt`` and ``classes.csv``. The inputs were release 1.2's clean-clone
 build, read in place::
@@ -343,14 +344,20 @@ Checks seen to fail
 
     Error: retime.tcl, 30 retime.tcl: missing .../tsd_slice/6_final.v
 
+* The flat FF session in OpenROAD (``RETIME_OPENROAD=openroad``, 15 minutes)
+  stopped at the annotation check and make failed::
+
+    Found 2509 unannotated drivers.
+    Found 1400 partially unannotated drivers.
+    Error: retime.tcl, 129 retime.tcl: 1400 drivers are partly annotated (flat fast)
+
 What was not checked
 --------------------
 
-* The check on partly annotated drivers was added after the OpenROAD runs
-  above. It has not yet been seen to stop an OpenROAD flat session. A damaged
-  top SPEF without the net of ``u_slice1/mc_data[141]`` did not trip it in the
-  router, which counts that driver as annotated (hold fell to +2.4 ps), so
-  the check does not catch a net missing from the top's SPEF.
+* A damaged top SPEF without the net of ``u_slice1/mc_data[141]`` did not
+  trip the annotation check in the router, which counts that driver as
+  annotated (hold fell to +2.4 ps), so the check does not catch a net
+  missing from the top's SPEF.
 * The failure on a session that times nothing was not provoked.
 * The compact top times the slice through release 1.2's views, which
   carry the slice's port arcs only. The slice's own misses show at the

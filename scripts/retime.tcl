@@ -115,7 +115,11 @@ set_propagated_clock [all_clocks]
 # the part in the other level's SPEF, which makes the links between the
 # levels fast. OpenROAD's own timer was seen to do that on every slice input
 # when flat, so such a session fails.
-with_output_to_variable annotation { report_parasitic_annotation }
+file mkdir $out
+report_parasitic_annotation > $out/${level}_$corner.annotation
+set file [open $out/${level}_$corner.annotation]
+set annotation [read $file]
+close $file
 puts -nonewline $annotation
 if {![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial]} {
   error "retime.tcl: no parasitic annotation report"
@@ -130,7 +134,6 @@ if {$partial > 0} {
 set delay [dict get {slow max fast min} $corner]
 set check [dict get {slow setup fast hold} $corner]
 set stem $out/${level}_$corner
-file mkdir $out
 
 set worst_paths [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
 if {[llength $worst_paths] == 0} {
