@@ -23,7 +23,7 @@ include $(ROOT)/flow/releases.mk
 -include $(ROOT)/model/model.mk
 
 .PHONY: help ci ci-function ci-slice-flow ci-equivalence ci-early ci-early-compact ci-floorplan ci-floorplan-top \
-  ci-floorplan-compact-damaged signoff views
+  ci-floorplan-compact-damaged ci-early-ghz ci-floorplan-ghz signoff views
 
 help:
 	@echo "make ci        the checks that run on every landing (see README)"
@@ -92,6 +92,40 @@ ci-floorplan-compact-damaged: $(TOP_COMPACT_RESULTS)/3_place.def
 	! cmp -s $< $(BUILD)/ci/bad_compact_pins.def
 	$(FLOORPLAN_TOP) --set FLOW_VARIANT=compact --set TOP_COMPACT_SPINE=$(TOP_COMPACT_SPINE) \
 	  --layout $(BUILD)/ci/bad_compact_pins.def --chains $(TOP_COMPACT_RESULTS)/scan_chains.txt --reference $(TOP_EARLY_INPUT)
+
+# The 1 GHz grade's slice and top, the top placed as the variant ghz on the compact outline. Each call
+# names both variants, so that it takes the grade's settings and the grade's slice views.
+GHZ_VARIANTS = SLICE_VARIANT=ghz TOP_VARIANT=ghz
+SLICE_GHZ_RESULTS = $(SLICE_WORK)/results/asap7/tsd_slice/ghz
+TOP_GHZ_RESULTS = $(TOP_WORK)/results/asap7/tsd_top/ghz
+
+.PHONY: slice-ghz-place top-ghz-place
+slice-ghz-place:
+	$(MAKE) -f $(ROOT)/Makefile slice-ci $(SLICE_GHZ_RESULTS)/3_3_place_gp.def $(GHZ_VARIANTS)
+
+top-ghz-place:
+	$(MAKE) -f $(ROOT)/Makefile top-ci-early $(GHZ_VARIANTS)
+
+# The sign-off runs get the grade's SDC settings in their environment, because this call itself has
+# release 1.2's.
+ci-early-ghz: slice-ghz-place top-ghz-place
+	$(call grade_env,ghz) $(SIGNOFF) run signoff/tsd_slice_ghz.toml --early $(SLICE_GHZ_RESULTS)/3_3_place_gp.def \
+	  -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-slice-ghz-early
+	$(call grade_env,ghz) $(SIGNOFF) run signoff/tsd_top_ghz.toml --early $(TOP_GHZ_RESULTS)/3_place.def \
+	  -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-top-ghz-early
+
+# The grade's top has the compact outline, with its pins against release 1.1's placed top.
+ci-floorplan-ghz: slice-ghz-place top-ghz-place top-ci-early
+	status=0; \
+	python3 $(ROOT)/scripts/check_floorplan.py --layout $(SLICE_GHZ_RESULTS)/3_3_place_gp.def \
+	  --config $(ROOT)/flow/slice/config.mk --set FLOW_VARIANT=ghz --chains $(SLICE_GHZ_RESULTS)/scan_chains.txt \
+	  || status=1; \
+	python3 $(ROOT)/scripts/check_floorplan.py --level top --config $(ROOT)/flow/top/config.mk \
+	  --slice-lef $(BUILD)/views-ghz/tsd_slice.lef --slice-chains $(SLICE_GHZ_RESULTS)/scan_chains.txt \
+	  --set FLOW_VARIANT=ghz --set TOP_COMPACT_SPINE=$(TOP_COMPACT_SPINE) \
+	  --layout $(TOP_GHZ_RESULTS)/3_place.def --chains $(TOP_GHZ_RESULTS)/scan_chains.txt \
+	  --reference $(TOP_EARLY_INPUT) || status=1; \
+	exit $$status
 
 # SLICE VIEWS
 # The top is synthesized and timed against these. A clean checkout writes

@@ -78,6 +78,12 @@ step configurations_bad_input grades_reject_bad_settings
 group function step function make ci-function
 function_checks=$!
 
+# 1 GHZ GRADE
+# The grade's layouts run beside release 1.2's, with which they share no results, views or netlists.
+# Their floorplan check reads release 1.1's placed top and waits for the layouts below.
+group ghz step early_ghz make ci-early-ghz SLICE_VIEWS_STAGE=3_place
+ghz_layouts=$!
+
 # LAYOUTS
 step slice_flow make ci-slice-flow
 step equivalence make ci-equivalence
@@ -85,6 +91,8 @@ step early make ci-early SLICE_VIEWS_STAGE=3_place
 step early_compact make ci-early-compact SLICE_VIEWS_STAGE=3_place
 step floorplan make ci-floorplan
 step floorplan_top make ci-floorplan-top SLICE_VIEWS_STAGE=3_place
+collect "$ghz_layouts" ghz
+step floorplan_ghz make ci-floorplan-ghz SLICE_VIEWS_STAGE=3_place
 step floorplan_bad_input floorplan_rejects_bad_layout
 step floorplan_top_bad_input floorplan_rejects_bad_top
 step floorplan_compact_bad_input floorplan_rejects_bad_compact
