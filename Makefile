@@ -20,6 +20,7 @@ include $(ROOT)/flow/top/top.mk
 include $(ROOT)/flow/handoff.mk
 include $(ROOT)/eco/eco.mk
 include $(ROOT)/flow/releases.mk
+include $(ROOT)/flow/retime.mk
 -include $(ROOT)/model/model.mk
 
 .PHONY: help ci ci-function ci-slice-flow ci-equivalence ci-early ci-early-compact ci-floorplan ci-floorplan-top \
