@@ -125,14 +125,14 @@ its chains never need.
 1 GHz grade
 -----------
 
-The grade ``ghz`` runs ``core_clk`` at 1.000 ns, so 176 ps less is shared
-between the two sides of every partition port. The settings stand in
+The grade ``ghz`` runs ``core_clk`` at 1.000 ns, so every partition port has
+176 ps less to share between its two sides. The settings stand in
 ``flow/grades.mk`` and reach the SDC as ``TSD_SLICE_INPUT_PS``,
-``TSD_SLICE_SCAN_INPUT_PS`` and ``TSD_SLICE_OUTPUT_PS``. One budget for both
+``TSD_SLICE_SCAN_INPUT_PS`` and ``TSD_SLICE_OUTPUT_PS``. One figure for both
 directions no longer fits, because the scan inputs of chains 0 to 63 come
-from the top edge and need more of the period outside the slice than any
-output may take. We therefore set the budgets by direction, and give the scan
-inputs their own.
+from the top edge and need more of the period outside the slice than an
+output can leave. The budgets are therefore set by direction, and the scan
+inputs have their own.
 
 .. list-table::
    :header-rows: 1
@@ -141,26 +141,26 @@ inputs their own.
      - ports
      - outside, max
      - left to the slice
-     - used outside, worst of eight slices (SS)
-     - used inside (SS)
+     - worst use outside (SS)
+     - worst use inside (SS)
    * - ``func``
      - inputs but ``scan_in`` and ``core_clk``
      - 700 ps
      - 1000 - 35 - 700 = 265 ps
-     - 603 ps (``core_rst_n``), 346 ps on the links
-     - about 100 ps (port buffer, wire, setup)
+     - 570 ps (``core_rst_n``), 336 ps on the links
+     - about 100 ps
    * - ``func``
      - ``scan_in[*]``
      - 800 ps
      - 165 ps
-     - 682 ps
+     - 678 ps
      - about 100 ps
    * - ``func``
      - every output
      - 700 ps
      - 265 ps, clock to pin
-     - 
-     - 184 ps (``cfg_out``)
+     -
+     - 190 ps (``scan_out``)
    * - ``shift``
      - every port
      - 4000 ps
@@ -168,8 +168,10 @@ inputs their own.
      -
      -
 
-The outside figures come from flat timing of the grade's first layouts (both
-levels routed at 1.000 ns, all eight slices, late side at SS). Each budget
-keeps about 100 ps above the worst use outside, and the slice's share keeps
-at least 65 ps above its stub. Release 1.2's grade keeps 800 ps for every
-port, which the same settings give it. Hold budgets stay at 0 ps, as above.
+The uses come from flat timing of the grade's routed layouts (all eight
+slices, late side at SS, ``make top-flat-timing TOP_FINAL_VARIANT=ghz``).
+The input budgets keep at least 120 ps above the worst use outside, and the
+outputs keep 75 ps inside. The inside figure of an input is the port
+buffer, a short wire and the register's setup, as derived above. Release
+1.2's grade keeps 800 ps on every port, which the same settings give it.
+Hold budgets stay at 0 ps.

@@ -1057,3 +1057,88 @@ outline, clock tree, logic and placement against the start. Its goals are
 the ECO's targets: at most 126 cells added, setup slack no worse than
 release 1.0's less the 2% of a period that the record check allows, and
 hold slack of at least 7.2 ps, the tolerance of the timing model check.
+
+1 GHz grade
+-----------
+
+The grade ``ghz`` is release 1.2's design closed with ``core_clk`` at
+1.000 ns: the same RTL, modules, ports, outlines, macro places and pins, and
+the compact top's floorplan. Its levels are ``tsd_slice_ghz`` and
+``tsd_top_ghz``, laid out as the flow variant ``ghz`` of each level beside
+release 1.2's variants. ``fab_clk`` stays at 2.5 ns, both clocks run at
+10 ns in ``shift``, and the uncertainty stays 35 ps for setup and 8 ps for
+hold.
+
+Settings
+~~~~~~~~
+
+One SDC per level serves both grades. The SDC takes the core clock's period
+and the slice's partition budgets as settings, given by the flow's
+configuration (``flow/grades.mk``) and by each sign-off mode's vars, and
+fails without them. The reset and crossing bounds follow the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - release 1.2 (``base``)
+     - ``ghz``
+   * - ``TSD_CORE_PERIOD_PS``
+     - 1176
+     - 1000
+   * - ``TSD_SLICE_INPUT_PS``
+     - 800
+     - 700
+   * - ``TSD_SLICE_SCAN_INPUT_PS``
+     - 800
+     - 800
+   * - ``TSD_SLICE_OUTPUT_PS``
+     - 800
+     - 700
+
+The mesh and AHB-Lite budgets are the requirements' figures in picoseconds
+in both grades. The partition budgets are derived in *Partition budgets*,
+section 1 GHz grade. ``scripts/check_grades.py`` holds the sign-off
+configurations to ``flow/grades.mk``. The grade's design files
+(``designs/tsd_top_ghz.json``, ``designs/tsd_slice_ghz.json``) are written
+by ``scripts/grade_designs.py`` from release 1.2's, with ``core_clk`` at
+1.0 ns and ``+period_ns=1.0`` on every bench run, so that activity, power
+and drop are those of 1 GHz.
+
+How it closes
+~~~~~~~~~~~~~
+
+Release 1.2's routed layouts, timed at 1.000 ns with the grade's settings
+and nothing else changed, miss setup by 43.4 ps in the slice (the S1 SRAM
+loop, the S0 set match and accept, clock gates, the scan inputs and the
+ring node) and by 58.5 ps at the top (the hub, mostly paths from the request
+port registers into the hash and dispatch logic). No spine link, mesh port
+or hold check fails (run record ghz-01-retime). Every class closes with the
+layout's levers alone, each taken in the grade's own variant:
+
+* synthesis at the new period, which maps the long S1, S0 and hub paths
+  with larger and faster cells;
+* the repairs' SLVT, which the timer picks where it buys most (9.1% of the
+  slice's cells and 8.4% of the top's, against the 35% allowed), with hold
+  repaired at FF after it;
+* the wire estimate of placement and of the repairs, fitted per layer
+  against extraction on each level (``flow/rc``, run record ghz-02-rc);
+* the partition budgets by direction, which give the slice 265 ps on its
+  inputs and outputs.
+
+The clock tree is built as for release 1.2. The hub's tree comes out at
+14 ps of skew with the builder's bound at 40 ps, and a bound of 10 ps gave
+no less (13.8 ps) but 2,400 more cells and 29 ps more insertion, so the
+bound stays. Of the 59 ps through both levels, 47 ps is the slice's own tree,
+whose SRAM clock pins sit about 45 ps after its registers' mean.
+
+The top's M8 and M9 straps are 2.0 um wide in the grade, the widest the kit
+allows, against 1.6 um in release 1.2, at the same pitch and bumps. Power
+at 1 GHz with each SRAM at 3.53 mW is 462 mW, and sign-off's drop is 1.36%
+on VDD and 0.70% on VSS against the top's 1.6%. The derivation is in the
+power document, section 1 GHz grade.
+
+No RTL change is needed, so no spine station is added, the S0 set match and
+accept decision stay in one cycle, and S1 keeps read, compare and write in
+one cycle. The grade's netlists come from the same RTL as release 1.2's, and
+release 1.2's layouts stay as released (``make release-1.2``).
