@@ -19,6 +19,26 @@ tsd_slice,setup_slack_ns,0.136877
 tsd_slice,synth_cells,17654
 tsd_slice,timed_endpoints,22554
 tsd_slice,wire_length_um,196719
+tsd_slice_ghz,bench_cycles,6228
+tsd_slice_ghz,bench_fill_full_requests_per_cycle,2.026
+tsd_slice_ghz,bench_fill_latency_cycles,8
+tsd_slice_ghz,bench_inv_latency_cycles,9
+tsd_slice_ghz,bench_inv_only_requests_per_cycle,1.998
+tsd_slice_ghz,bench_pending_entries,24
+tsd_slice_ghz,bench_pending_used_max,18
+tsd_slice_ghz,bench_requests_per_cycle,2
+tsd_slice_ghz,cell_area_um2,3535.99
+tsd_slice_ghz,core_area_um2,17657
+tsd_slice_ghz,die_area_um2,18065.2
+tsd_slice_ghz,excepted_endpoints,0
+tsd_slice_ghz,exceptions,1
+tsd_slice_ghz,hold_slack_ns,0.008279
+tsd_slice_ghz,period_ns,1
+tsd_slice_ghz,power_mw,54.8479
+tsd_slice_ghz,setup_slack_ns,0.026333
+tsd_slice_ghz,synth_cells,18010
+tsd_slice_ghz,timed_endpoints,22554
+tsd_slice_ghz,wire_length_um,195623
 tsd_top,bench_cycles,6228
 tsd_top,bench_fill_full_requests_per_cycle,2.018
 tsd_top,bench_fill_latency_cycles,8

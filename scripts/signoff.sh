@@ -75,6 +75,7 @@ build top_eco make eco1 TOP_THREADS="$threads"
 build top_eco_release make eco1-release
 build top_compact_layout make top-final TOP_VARIANT=compact TOP_THREADS="$threads"
 build release_1_2 make release-1.2
+step release_1_2_damaged make release-1.2-damaged
 build top_ghz_layout make top-final TOP_VARIANT=ghz TOP_THREADS="$threads"
 # The tops' shift simulations read one set of cell models, written once here.
 build scan_cells make "$PWD/build/scan/cells.v"
