@@ -404,3 +404,86 @@ cases.
        ``BUFx4_ASAP7_75t_L`` at its pin, placed by the flow before routing
        (``flow/top/mesh_input_buffers.tcl``).
      - ``make check-top-model-driven`` on the compact top at both corners
+
+Review of the 1 GHz grade
+-------------------------
+
+The plan's derivative at 1 GHz (*Plan*, section 1 GHz grade) was reviewed
+with its draft limits before it was built. Findings G1 to G5 are its cases.
+E1 comes from a review of release 1.2 as it landed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A spine station on the multicast or completion link makes its credit
+       loop six cycles over two staging entries, one word every three
+       cycles, and the slice falls below one request every two cycles.
+       Three entries on all eight links cost about 3,800 cells against
+       3,780 left under the top's size bar.
+     - high
+     - Stations go first on the request and acknowledgment links, and a
+       station on a credited output link comes with staging entries for its
+       loop. The grade closed without any station, so the RTL is release
+       1.2's.
+     - the bench's ``slice_rate`` and ``workload`` runs on the grade's
+       netlist: sign-off ``bench`` and ``gatesim`` of ``tsd_slice_ghz`` and
+       ``tsd_top_ghz``
+   * - G2
+     - The draft scaled the mesh budgets with the period (349, 400 and
+       451 ps). A mesh stop that keeps its 410 ps then fails the chip-level
+       path by 61 ps while both sides meet their budgets.
+     - medium
+     - The grade's locked port budgets are the requirements' figures in
+       picoseconds, as at 850 MHz.
+     - sign-off ``sdc`` and ``slack`` of ``tsd_top_ghz`` at both corners;
+       ``make top-flat-timing TOP_FINAL_VARIANT=ghz``
+   * - G3
+     - In func the scan inputs run from the top edge to a slice pin with
+       300 to 338 ps of wire, so they need about 740 ps outside the slice,
+       while an output stub of 220 ps leaves at most 745 ps. One figure for
+       both directions leaves 7 to 45 ps.
+     - medium
+     - Partition budgets by direction and port group: 700 ps outside the
+       inputs, 800 ps outside the scan inputs and 700 ps outside the
+       outputs (*Partition budgets*, section 1 GHz grade).
+     - ``make top-flat-timing TOP_FINAL_VARIANT=ghz``: all eight slices,
+       late and early, both modes and corners; ``scripts/check_grades.py``
+       in CI
+   * - G4
+     - 1.431% x 1.176 is 1.683%, not about 1.65%, above the top's 1.6%, and
+       with the slice's 0.222% both levels reach 1.905%.
+     - low
+     - The grade's M8 and M9 straps are 2.0 um wide against 1.6 um. Sign-off
+       reads 1.36% on VDD at 462 mW (power document, section 1 GHz grade).
+     - sign-off ``ir`` of ``tsd_slice_ghz`` and ``tsd_top_ghz``; ``make
+       top-targets TOP_FINAL_VARIANT=ghz`` for the drop of both levels
+   * - G5
+     - Without ``+period_ns`` the bench runs at 1.176 ns, so the power
+       check's period item fails against 1.000 ns, and power and drop rest
+       on 850 MHz activity, about 15% low.
+     - low
+     - The grade's design files, written by ``scripts/grade_designs.py``,
+       pass ``+period_ns=1.0`` to every bench run; CI checks that they match
+       their generator.
+     - sign-off ``power`` and ``ir`` of both grade configurations
+   * - E1
+     - Hold on the compact top is repaired after routing because the mesh
+       input paths extract about 10 ps faster than the estimate used by the
+       repairs after the tree and after global routing (457 buffers, 904
+       nets routed again). At 1 GHz the same error moves setup.
+     - medium
+     - The grade estimates wires with per-layer resistance and capacitance
+       fitted against extraction on each level (``flow/rc``). The mean hold
+       error of the mesh inputs fell from 3.2 to 1.2 ps, but single nets
+       still err by up to 10 ps, because the estimate picks other layers
+       than the router, so the routed hold repair stays (listed as open).
+     - run record ghz-02-rc: correlation of estimated and extracted slack
+       on the 200 worst endpoints, setup and hold, both levels, before and
+       after

@@ -346,6 +346,45 @@ chain listings of both levels.
 * The RTL ties every ``scan_out`` low, and the chains are stitched in the
   layout, so only the hand-off netlists carry the chains.
 
+1 GHz grade
+-----------
+
+The grade ``ghz`` is the same top on the compact outline with ``core_clk``
+at 1.000 ns (1 GHz). Its views stand in ``build/handoff/tsd_top_ghz`` and
+``build/handoff/tsd_slice_ghz``, with its flat timing in
+``build/handoff/flat_timing_ghz``. Ports, pins, the notch and the mesh pin
+table are those of the compact top, measured from the notch's inner corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - ``func``
+     - ``shift``
+   * - ``core_clk``
+     - 1.000 ns (1 GHz)
+     - 10 ns
+   * - ``fab_clk``
+     - 2.5 ns (400 MHz)
+     - 10 ns
+
+For the mesh stop's owner:
+
+* The port budgets are the same figures in picoseconds as at 850 MHz
+  (410 ps on request inputs, 470 ps on acknowledgment inputs and multicast
+  outputs, 530 ps on completion outputs). The top takes the whole 176 ps of
+  the shorter period, so the mesh stop's clock to output and its wires to
+  the notch need not be faster, but its registers see a 1 GHz clock.
+* Hold budgets stay at 0 ps from the mean clock arrival, and the top's
+  smallest hold margin at FF is the 7.2 ps tolerance of the timing model or
+  more.
+* The timing models of the grade are written at 1.000 ns and must be used
+  in place of the compact top's. Their arcs include the grade's clock
+  insertion, which differs from the compact top's by some ps.
+* The supply draws more: 462 mW at TT on the workload against 394 mW, and
+  the top's M8 and M9 straps are 2.0 um wide instead of 1.6 um, at the same
+  pitch and with the same bumps (power document, section 1 GHz grade).
+
 Hand-off views
 --------------
 

@@ -232,3 +232,47 @@ The worst drop of both supplies lies at the partitions' centre lines. The partit
 its sign-off run, comes on top, which gives 1.51% for the two levels against the 2% allowed. The flow's
 own analysis of the routed top (``make top-ir TOP_IR_STAGE=6_final``), which spreads each partition's
 33.6 mW over its pins, reads 0.58% for VDD and 0.60% for VSS.
+
+1 GHz grade
+-----------
+
+At 1 GHz the grade's workload draws 462 mW at TT, against 394 mW at 850 MHz:
+each SRAM is taken at 3.53 mW, and each slice counts with the 54.8 mW of its
+own sign-off run (46.7 mW in release 1.2). The split of the drop stays 0.4%
+for the slice and 1.6% for the top. On release 1.2's mesh the top's drop
+scales with the power to 1.68%, over its share, so the mesh is derived
+again.
+
+The worst drop lies on the partitions' centre lines, where sign-off feeds
+each partition. Only the strap width can grow at the same pitch and bumps:
+the bump lattice stays at five strap pitches, so that the bumps of both
+supplies land on straps of their own. The kit allows at most 2.0 um on M8
+and M9, which lowers the mesh's sheet resistance by a fifth, and the straps
+of the two supplies still leave 2.0 um between them. We took 2.0 um
+(``TOP_PDN_MESH_WIDTH``, flow/top/config.mk), for the grade only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mesh
+     - power (mW)
+     - VDD drop (%)
+     - VSS drop (%)
+     - read by
+   * - release 1.2's, 1.6 um straps
+     - 462
+     - 1.68
+     -
+     - sign-off ``power`` and ``ir`` of the grade's top laid out with
+       1.6 um straps (study variant ``ghz_w16``)
+   * - the grade's, 2.0 um straps
+     - 462
+     - 1.36
+     - 0.70
+     - sign-off ``power`` and ``ir`` of ``tsd_top_ghz`` in the working build
+
+The slice's own drop in its grade's sign-off run is 0.30%, so both levels
+take 1.66% against the 2% allowed. The table's figures come from sign-off
+runs of the working build on the grade's layouts with the slice of an
+earlier draft of the grade (run record ghz-03-layout), and the record run's
+figures are in ``runs/signoff.csv``.
