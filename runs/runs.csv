@@ -29,3 +29,5 @@ top-15-release,tsd_top,6_final,0.129,0.000,0.008,0,0,7673,"release 1.1: make sig
 top-16-compact,tsd_top,6_final,0.130,0.000,0.014,0,0,7667,"compact outline: 88.896 um spine (C1), global route without overflow, spine worst square 95.6% (release 1.1 97.3%), no router marker; hold repaired after routing (457 buffers); record run without drc and mutants, 27 passed; driven model check 1.0 ps"
 top-17-release,tsd_top,6_final,0.130,0.000,0.014,0,0,7667,"release 1.2 candidate cb0d982 from a clean clone: every build step, both tops' checks and SIGNOFF PASS tsd_slice; both tops' sign-off runs side by side ran out of memory twice; the compact top alone SIGNOFF PASS --release (31 passed); make views passed; release 1.2 not made"
 top-18-release,tsd_top,6_final,0.130,0.000,0.014,0,0,7667,"release 1.2: make signoff RELEASE=--release and make views from a clean clone of 598fc94, the two tops' sign-off runs one after the other; SIGNOFF PASS of tsd_slice, tsd_top_eco1 (setup +128.6 ps, hold +8.5 ps against the 7.2 ps goal) and tsd_top_compact (figures in this row); the compact top's second DRC draw passed, 1,604 of 2,208 windows in neither draw"
+ghz-01-retime,tsd_top,6_final,-0.0585,-33.073,0.0083,0,,,"release 1.2's routed slice, compact top and flat design re-timed at 1.000 ns with the grade's settings and nothing else changed: slice -43.4 ps (S1 SRAM loop, S0 set match and accept, clock gates, scan inputs, ring node), top and flat -58.5 ps (hub); no spine link, mesh port or hold miss"
+ghz-02-rc,tsd_top,6_final,,,,,,,"wire estimate fitted per layer against extraction on each level (flow/rc): top hold error of the 200 worst endpoints at global route 17.0 to 10.4 ps worst, mesh inputs' mean 3.2 to 1.2 ps; setup still 15 to 23 ps pessimistic"
