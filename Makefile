@@ -132,8 +132,9 @@ ci-floorplan-ghz: slice-ghz-place top-ghz-place top-ci-early
 # The top is synthesized and timed against these. A clean checkout writes
 # them from the stage that SLICE_VIEWS_STAGE names (the routed slice unless
 # told otherwise; CI takes the placement).
-$(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB) $(SLICE_VIEWS_DIR)/tsd_slice_typ.lib &:
-	$(MAKE) -f $(ROOT)/Makefile slice-views
+# A top of the 1 GHz grade takes its grade's slice.
+$(TOP_SLICE_LEF) $(TOP_SLICE_SLOW_LIB) $(TOP_SLICE_FAST_LIB) $(TOP_VIEWS_DIR)/tsd_slice_typ.lib &:
+	$(MAKE) -f $(ROOT)/Makefile slice-views $(if $(filter ghz,$(GRADE)),SLICE_VARIANT=ghz)
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on each, flat timing, the targets
