@@ -31,3 +31,4 @@ top-17-release,tsd_top,6_final,0.130,0.000,0.014,0,0,7667,"release 1.2 candidate
 top-18-release,tsd_top,6_final,0.130,0.000,0.014,0,0,7667,"release 1.2: make signoff RELEASE=--release and make views from a clean clone of 598fc94, the two tops' sign-off runs one after the other; SIGNOFF PASS of tsd_slice, tsd_top_eco1 (setup +128.6 ps, hold +8.5 ps against the 7.2 ps goal) and tsd_top_compact (figures in this row); the compact top's second DRC draw passed, 1,604 of 2,208 windows in neither draw"
 ghz-01-retime,tsd_top,6_final,-0.0585,-33.073,0.0083,0,,,"release 1.2's routed slice, compact top and flat design re-timed at 1.000 ns with the grade's settings and nothing else changed: slice -43.4 ps (S1 SRAM loop, S0 set match and accept, clock gates, scan inputs, ring node), top and flat -58.5 ps (hub); no spine link, mesh port or hold miss"
 ghz-02-rc,tsd_top,6_final,,,,,,,"wire estimate fitted per layer against extraction on each level (flow/rc): top hold error of the 200 worst endpoints at global route 17.0 to 10.4 ps worst, mesh inputs' mean 3.2 to 1.2 ps; setup still 15 to 23 ps pessimistic"
+ghz-03-layout,tsd_top,6_final,0.080,0.000,0.014,0,0,7664,"1 GHz grade in the working build: both levels laid out at 1.000 ns (synthesis at the period, fitted wire estimate, budgets 700/800/700 ps, M8 and M9 at 2.0 um, no RTL change); record runs SIGNOFF PASS tsd_slice_ghz (setup +26.3 ps, hold +8.3 ps) and tsd_top_ghz (figures in this row; drop 1.36%, 462 mW); hold of 7.2 ps before detailed routing not met (three attempts)"

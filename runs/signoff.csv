@@ -120,3 +120,30 @@ tsd_top_eco1,setup_slack_ns,0.128578
 tsd_top_eco1,synth_cells,41220
 tsd_top_eco1,timed_endpoints,44502
 tsd_top_eco1,wire_length_um,778600
+tsd_top_ghz,bench_cycles,6228
+tsd_top_ghz,bench_fill_full_requests_per_cycle,2.026
+tsd_top_ghz,bench_fill_latency_cycles,8
+tsd_top_ghz,bench_inv_latency_cycles,9
+tsd_top_ghz,bench_inv_only_requests_per_cycle,1.998
+tsd_top_ghz,bench_pending_entries,24
+tsd_top_ghz,bench_pending_used_max,18
+tsd_top_ghz,bench_requests_per_cycle,2
+tsd_top_ghz,bench_slice_rate_fill_free,0.5
+tsd_top_ghz,bench_slice_rate_fill_hit,0.5
+tsd_top_ghz,bench_slice_rate_fill_victim,0.5
+tsd_top_ghz,bench_slice_rate_hint,0.5
+tsd_top_ghz,bench_slice_rate_inv_hit,0.5
+tsd_top_ghz,bench_slice_rate_inv_miss,0.5
+tsd_top_ghz,cell_area_um2,7664.08
+tsd_top_ghz,core_area_um2,211822
+tsd_top_ghz,die_area_um2,213821
+tsd_top_ghz,excepted_endpoints,440
+tsd_top_ghz,exceptions,8
+tsd_top_ghz,hold_slack_ns,0.0144
+tsd_top_ghz,max_delays_ns,7.75
+tsd_top_ghz,period_ns,1
+tsd_top_ghz,power_mw,462.202
+tsd_top_ghz,setup_slack_ns,0.080488
+tsd_top_ghz,synth_cells,42301
+tsd_top_ghz,timed_endpoints,44502
+tsd_top_ghz,wire_length_um,743513

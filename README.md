@@ -5,11 +5,13 @@ cores' TLBs may hold each translation, so that an invalidation by address is
 multicast only to those cores. One directory serves one compute die. It is
 built in ASAP7 for a core clock of 850 MHz as the top level `tsd_top` around
 eight copies of one hardened slice partition, `tsd_slice`, with 64 SRAM
-macros (`fakeram_256x64`) in all.
+macros (`fakeram_256x64`) in all. A faster grade of the same design, `ghz`,
+closes the core clock at 1 GHz from the same sources, beside release 1.2
+(plan, section 1 GHz grade).
 
 ![The routed compact top: eight slices in four mirrored bands along an 88.896 um spine, the hub in the spine, the notch at the lower right](doc/images/tsd_top_compact.png)
 
-*The routed compact top (`make top-routed-image TOP_FINAL_VARIANT=compact`, scaled down). Release 1.1's routed top is in `doc/images/tsd_top.png`, the routed slice in `doc/images/tsd_slice_routed.png`, the notch's rows with the 126 input buffers of ECO 1 in `doc/images/tsd_top_eco1_notch.png`, and the compact top's global-route congestion in `doc/images/tsd_top_compact_congestion.png`.*
+*The routed compact top (`make top-routed-image TOP_FINAL_VARIANT=compact`, scaled down). The 1 GHz grade's routed top is in `doc/images/tsd_top_ghz.png` (`TOP_FINAL_VARIANT=ghz`, from the working build whose layouts the grade's record runs signed off). Release 1.1's routed top is in `doc/images/tsd_top.png`, the routed slice in `doc/images/tsd_slice_routed.png`, the notch's rows with the 126 input buffers of ECO 1 in `doc/images/tsd_top_eco1_notch.png`, and the compact top's global-route congestion in `doc/images/tsd_top_compact_congestion.png`.*
 
 **Status: release 1.2 is the current release, commit 598fc94.** It
 carries two outlines of the top, built from one checkout and each signed
@@ -26,6 +28,17 @@ of 598fc94 with an empty home folder gave SIGNOFF PASS for `tsd_slice`,
 commit 52d0ff7 (run record top-15-release) and release 1.0 is commit
 88045d4 (top-13-release). The compact layout pictures come from the working
 build, whose routed DEF equals the release build's byte for byte.
+
+**The 1 GHz grade is built and signed off in the working build, not yet
+released.** The grade `ghz` (`signoff/tsd_slice_ghz.toml`,
+`signoff/tsd_top_ghz.toml`) closes both levels at 1.000 ns from the same RTL
+and the compact floorplan (run records ghz-01-retime to ghz-03-layout).
+Record runs of the working build at the layout inputs of commit cfcedba,
+which the later commits leave unchanged, gave SIGNOFF PASS for both, and
+every project check on the grade passed there. Release 1.3 (release 1.2 and
+the grade, from one `make signoff RELEASE=--release` of a clean clone) is
+not made yet. This README's figures of the grade come from those runs, and
+the rest from release 1.2's release run.
 
 ## Targets and results
 
@@ -68,6 +81,22 @@ records are in `runs/`, and `runs/runs.csv` holds the table of runs.
 | slice outline | goal at freeze: 18,065.3 um2 | 18,065.2 um2 | sign-off `goals` |
 | coverage of the RTL | 90% of lines and branches | top's bench: 99.5% lines, 99.0% branches; slice alone 100%, 98.8% | sign-off `coverage` |
 | mutation check | 85% of 30, 70% of 20 in control | release 1.2's draw (598fc94): slice 28 of 30, 20 of 20 (the top's bench alone, as at a release); both tops 30 of 30, 19 of 20, the survivor being control mutant 102, as in release 1.1's draw. Release 1.0's second draw (`--seed 2`): top 29 of 30, 18 of 20, then 30 of 30 and 20 of 20 with the cases of 5ef448b | sign-off `mutants` |
+
+The 1 GHz grade, from its record runs and project checks in the working
+build (run record ghz-03-layout); limits as above unless given:
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock, SS 0.63 V 100 C, 5% OCV | 1.000 ns | slice +26.3 ps; top +80.5 ps; flat, both levels +54.1 ps | sign-off `slack`; `make top-flat-timing TOP_FINAL_VARIANT=ghz` |
+| hold, all corners | 0 ps (goal 7.2 ps at the top) | slice +8.3 ps, top +14.4 ps, flat +8.7 ps (FF) | the same |
+| throughput, slice rate, latency | as above | 2.000 requests per cycle, 0.500 for each of six types, 9 cycles | sign-off `bench` with `+period_ns=1.0` |
+| clock skew, insertion through the hierarchy | 100 ps, 600 ps | 59.2 ps and 460.4 ps at SS | `make top-targets TOP_FINAL_VARIANT=ghz` |
+| SLVT share | at most 35% | slice 9.1%, top 8.4% | `make slice-targets`, `make top-targets` |
+| static drop | top 1.6%, slice 0.4%, both 2% | top 1.36% (VDD, 462 mW), slice 0.30%, both 1.7% | sign-off `ir`, `make top-targets` |
+| top timing model | within 7.2 ps | 0.7 ps as written, 1.0 ps with the driver | `make check-top-model`, `make check-top-model-driven` |
+| outlines | slice 18,065.3 um2, top 213,821.14 um2 | 18,065 um2, 213,821.13 um2 | sign-off `goals` |
+| cells | size bars as above | slice 18,010 synthesized; top 42,301 synthesized, 51,738 placed | sign-off `size`, figures |
+| mutation check | 85% of 30, 70% of 20 in control | slice 29 of 30 (28 by the top's bench alone, as at a release; survivor 8, the inverted clock of the input queue's gate, as listed below), 20 of 20; top 30 of 30, 19 of 20 (control mutant 102, as in release 1.2) | sign-off `mutants` |
 
 Figures that rest on the SRAM's typical-only timing view are estimates: every
 path through `fakeram_256x64` carries a 10% derate on that view.
@@ -131,6 +160,26 @@ Closed:
 - release 1.1 (52d0ff7, run record top-15-release) and release 1.0
   (88045d4, top-13-release), each signed off from a clean clone, and a
   second draw of release 1.0's sampled checks (`--seed 2`);
+- the 1 GHz grade `ghz` (plan, section 1 GHz grade; run records
+  ghz-01-retime to ghz-03-layout), built beside release 1.2 from the same
+  checkout: one SDC per level with the period and the partition budgets as
+  the grade's settings (`flow/grades.mk`), no period written in the
+  constraints; the partition budgets by direction and for the scan inputs;
+  the wire estimate fitted against extraction on each level (review finding
+  E1: correlation before and after in ghz-02-rc); synthesis and layout of
+  both levels at 1.000 ns with release 1.2's outlines, macro places, pins and
+  compact floorplan, and no RTL change; the top's M8 and M9 straps derived
+  again from the drop at 1 GHz power (2.0 um; G4); record runs of
+  `tsd_slice_ghz` and `tsd_top_ghz` in the working build with SIGNOFF PASS,
+  flat timing of both levels in both modes and corners with every budget
+  held on all eight slices, targets, scan shift of every chain, the
+  floorplan checks, both timing model checks at both corners, the spine
+  wire count and the feed points; the grade's hand-off views in `make
+  views`, and CI's early sign-off and floorplan checks of its placed slice
+  and top (review findings G1 to G5 in the review table);
+- release 1.2 still built: `make` rebuilds its slice and compact top with
+  routed DEFs equal to the released ones (`make release-1.2`), and each
+  comparison is seen to fail on a damaged DEF;
 - flat timing of both tops with every slice's budget checked on the late
   and the early side, all eight slices, both modes and both corners (`make
   top-flat-timing`, review finding C4); skew, insertion, SLVT share, layers
@@ -151,6 +200,24 @@ Closed:
 
 Open or not done:
 
+- Release 1.3 is not made. The grade's sign-off runs are record runs of the
+  working build, not a release run from a clean clone. One `make signoff
+  RELEASE=--release` of the release commit from a clean clone (four
+  sign-off runs, the two tops' one after the other, about four hours), then
+  `make views`, is the next step, with a run record, `runs/runs.csv` and the
+  targets table with a column for the grade.
+- Hold of at least 7.2 ps on the grade's top before detailed routing is not
+  met: with the fitted wire estimate the routed top reads 1.5 ps on the
+  request port registers before the routed hold repair, which adds 589
+  buffers (457 on the compact top). A uniform hold margin of 25 ps met it
+  (9.3 ps) with 9,100 more cells, and shifting the mesh inputs' hold by
+  10 ps in the flow alone did not help (run record ghz-03-layout). The
+  fitted estimate lowered the mesh inputs' mean hold error from 3.2 to
+  1.2 ps, but single nets still err by 10 ps, because the estimate routes
+  them on other layers than the router does (ghz-02-rc).
+- The grade's second DRC draw (`--seed 2`) on the grade's top ran in the
+  working build; the compact top's second draw is release 1.2's, on the
+  same routed DEF. Windows outside both draws stay unchecked.
 - The sign-off DRC draws a fifth of the windows of each die. Each top had
   two draws for release 1.2, the release run's and a `--seed 2` draw beside
   it, and both passed (run record top-18-release): on the compact top 604 of
@@ -200,27 +267,31 @@ Open or not done:
 The test command is `make ci` (CI runs it through `.ci/run`). It runs, as
 separate checks that it counts:
 
-- `signoff validate` of every sign-off configuration, ECO 1's and the
-  compact top's included;
+- `signoff validate` of every sign-off configuration, ECO 1's, the compact
+  top's and the 1 GHz grade's included, the grade's design files against
+  `scripts/grade_designs.py`, and the grade settings of the sign-off modes
+  against `flow/grades.mk` (`scripts/check_grades.py`);
 - the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants`
   checks of `tsd_top`, and `lock` and `design` of `tsd_slice`;
 - the slice's flow through global placement, which fails on an unconstrained
   endpoint, a constraint that matches nothing, an illegal macro or an
   unconnected supply;
 - the proof that the netlist of that placement equals the RTL;
-- `signoff run --early` on both levels, and on the placed compact top;
+- `signoff run --early` on both levels, on the placed compact top, and on
+  the 1 GHz grade's placed slice and placed top (`make ci-early-ghz`);
 - `scripts/check_floorplan.py`, which holds the placed slice to the floorplan
   and scan targets, and each placed top to its own outline's bounds, bands,
   channels, partition pins, port edges, routing layers and scan chains, the
-  compact top's mesh pins to release 1.1's offsets from the notch's inner
-  corner (`make ci-floorplan-top`);
+  compact top's and the grade's mesh pins to release 1.1's offsets from the
+  notch's inner corner (`make ci-floorplan-top`, `make ci-floorplan-ghz`);
 - each of the project's own checks once on a damaged input, where it must
   fail.
 
-CI of the release commit 598fc94 passed in 989 s; on this machine a clean
-copy of commit cb0d982 with an empty home folder took about 18 minutes,
-beside the release run of that commit. The function
-checks run in the background beside the layouts' steps.
+CI of the release commit 598fc94 passed in 989 s. With the 1 GHz grade's
+steps, a clean copy of commit 9327b43 with an empty home folder passed 15 of
+15 steps in about 15 minutes, beside the grade's top sign-off run. The
+function checks and the grade's early sign-off run in the background beside
+the layouts' steps.
 
 Other targets:
 
@@ -232,18 +303,21 @@ Other targets:
 | `make scan-shift-top` | the same through all 73 chains of a routed top (`TOP_FINAL_VARIANT=compact` for the compact one), with the slices' netlists |
 | `make top-flat-timing` | flat timing of both levels' routed netlists and parasitics, each mode and corner, against every slice's budgets on both sides (`TOP_FINAL_VARIANT=compact` for the compact top) |
 | `make slice-targets`, `make top-targets` | the targets that sign-off does not measure: skew and insertion through both levels, SLVT share, utilization, layers, drop of both levels |
-| `make views` | the hand-off views of the slice and of both tops in `build/handoff` (`tsd_top` from ECO 1's database, `tsd_top_compact` from the compact top's), each checked on itself and one damaged copy of each check: `make check-handoff-sdc`, `make check-top-model`, `make check-top-model-driven`, `make mesh-pin-table` |
+| `make views` | the hand-off views of the slice and of both tops in `build/handoff` (`tsd_top` from ECO 1's database, `tsd_top_compact` from the compact top's) and of the 1 GHz grade's slice and top (`tsd_slice_ghz`, `tsd_top_ghz`), each checked on itself and one damaged copy of each check: `make check-handoff-sdc`, `make check-top-model`, `make check-top-model-driven`, `make mesh-pin-table` |
 | `make check-top-model-driven` | a top's model against its routed top with the budgets' driver on every input (`TOP_FINAL_VARIANT=compact` for the compact top) |
 | `make spine-wires` | the vertical wires of a routed top across cuts of its spine, by layer, and the spine width they need |
 | `make top-power-sources`, `make check-power-sources` | an outline's sign-off feed points, written from its routed top and compared with the committed file |
 | `make top-final TOP_VARIANT=compact` | the compact top from the netlist to GDS (flow variant `compact`, spine `TOP_COMPACT_SPINE`) |
 | `make eco1-release` | ECO 1's routed DEF against release 1.1's checksum |
+| `make release-1.2`, `make release-1.2-damaged` | the rebuilt slice's and compact top's routed DEFs against release 1.2's checksums; the second shows each comparison failing on a damaged DEF |
+| `make slice-final SLICE_VARIANT=ghz`, `make top-final TOP_VARIANT=ghz` | the 1 GHz grade's slice and top (flow variants `ghz`, settings in `flow/grades.mk`); every other target takes `SLICE_VARIANT=ghz` or `TOP_FINAL_VARIANT=ghz` for the grade |
+| `make ghz-retime` | release 1.2's routed layouts (or, with `RETIME_*_RESULTS`, others) timed at the grade's settings, failing endpoints sorted by class (`flow/retime.mk`) |
 | `make slice-synth`, `slice-place`, `slice-final`, `slice-views` | the slice flow by stage |
 | `make top-synth`, `top-place`, ... | the top flow by stage (release 1.0's layout, the ECO's start; `TOP_VARIANT=compact` for the compact top) |
 | `make eco1` | ECO 1 on the routed top, to the final database and GDS in the flow variant `eco1` (`eco/`) |
 | `make eco-start`, `make eco-start-damaged` | the rebuilt start's routed DEF against release 1.0's checksum; the second must fail |
-| `make top-signoff` | the sign-off command on release 1.1's top (`signoff/tsd_top_eco1.toml`), with `TOP_FINAL_VARIANT=compact` on the compact top (`signoff/tsd_top_compact.toml`); `TOP_SIGNOFF_NAME=tsd_top` on release 1.0's database |
-| `make signoff` | the slice and both tops from a clean checkout to GDS, ECO 1 on release 1.1's top, then the sign-off command on all three and the project's own scripts; the slice's checks run beside the tops' layouts, and the two tops' sign-off runs one after the other (`scripts/signoff.sh`; `THREADS=N` for layouts and sign-off runs, `CHECK_THREADS=N` for the rest, `RECORD=--record`, `RELEASE=--release` for the release bars); `make views` follows it |
+| `make top-signoff` | the sign-off command on release 1.1's top (`signoff/tsd_top_eco1.toml`), with `TOP_FINAL_VARIANT=compact` on the compact top (`signoff/tsd_top_compact.toml`), with `TOP_FINAL_VARIANT=ghz` on the grade's top (`signoff/tsd_top_ghz.toml`); `TOP_SIGNOFF_NAME=tsd_top` on release 1.0's database |
+| `make signoff` | both levels of release 1.2 and of the 1 GHz grade from a clean checkout to GDS, and release 1.1's top with ECO 1, with the routed DEFs of releases 1.0, 1.1 and 1.2 compared with their checksums; then the sign-off command on `tsd_slice`, `tsd_top_compact`, `tsd_slice_ghz` and `tsd_top_ghz` and the project's own scripts on every top (release 1.1's top is signed off by `make top-signoff` alone); the slices' runs go beside the tops' layouts and runs, and the two tops' sign-off runs one after the other (`scripts/signoff.sh`; `THREADS=N` for layouts and sign-off runs, `CHECK_THREADS=N` for the rest, `RECORD=--record`, `RELEASE=--release` for the release bars); `make views` follows it |
 
 The build writes to `build/`. The project needs the machine's sign-off
 command `signoff` (the project's sign-off: only its `SIGNOFF PASS` is signed
@@ -260,7 +334,7 @@ which `tools/README.rst` names with their versions and the steps they run.
 | `tb/` | the self-checking testbench, the reference model, the slice's own bench, the four-state and scan shift benches |
 | `model/` | the Murphi protocol models |
 | `constraints/` | SDC of both levels, by mode |
-| `flow/` | the flow settings and scripts of each level |
+| `flow/` | the flow settings and scripts of each level, the speed grades' settings (`grades.mk`), the grade's fitted wire estimate (`rc/`), release 1.2's checksums |
 | `eco/` | ECO 1 of the top: its stage, make include, start checksum and port table |
 | `scripts/` | scan, netlist and the project's own checks |
 | `signoff/` | the sign-off configurations, the locked limits and the open items (`pending`) |
