@@ -139,8 +139,17 @@ a full layout of the grade's top in a study variant:
 Only the uniform margin meets 7.2 ps before routing, at the cost of nine
 thousand buffers, because thousands of short paths lie between 15 and 25 ps
 at the tree's estimate. The shift on the mesh inputs alone did not raise
-their registers' routed hold, and why the repair after global routing leaves
-those paths below its own margin was not found. Hold of at least 7.2 ps before detailed routing is therefore
+their registers' routed hold. The flow's own estimate at the end of global
+routing, after its repair, its placement and its incremental route, reads
+15.0 ps of hold on the grade's top (a hook that repaired hold once more
+there found nothing to do), so the 13.5 ps between that and the routed
+top's 1.5 ps is the estimate's error on those nets after detailed routing,
+which the per-layer fit does not remove. The correlation script of
+ghz-02-rc, run on the same ``5_1_grt.odb`` in a session of its own in mode
+func, reads 6.3 ps there instead of 15.0 ps. The two differ in mode and in
+the session, and so possibly in the reference register of the port budgets
+(the 13 ps spread listed in the README); which of these makes the difference
+was not checked. Hold of at least 7.2 ps before detailed routing is therefore
 not met, and the routed repair stays in the grade's flow. It is listed open
 in the README.
 

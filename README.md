@@ -259,8 +259,10 @@ Open or not done:
   bad-parity word cannot be reached from the top, since the configuration
   master only sends good words. The scan reorder, targets and post-tree
   scripts of the two levels share some 15 to 20 lines each, the notch check
-  repeats one four-line test for each kind of shape, and the DEF reader of
-  the spine wire count repeats its section loop.
+  repeats one four-line test for each kind of shape, the DEF reader of
+  the spine wire count repeats its section loop, and the correlation script
+  of the wire estimate reads the kit's Liberty with the same loop as the
+  model check.
 
 ## Building and testing
 
