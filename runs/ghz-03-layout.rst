@@ -221,11 +221,26 @@ both at their own periods, against -3,156 ps (slice), -7,595 ps (top) and
      - +26.3
      - +130.5
      - +80.5
+   * - setup slack, func FF (ps)
+     - +239.4
+     - +87.3
+     - +353.9
+     - +219.1
+   * - hold slack, SS (ps)
+     - +24.2
+     - +25.4
+     - +37.5
+     - +31.9
    * - hold slack, FF (ps)
      - +8.3
      - +8.3
      - +14.3
      - +14.4
+   * - TNS, setup SS (ps), own period / release 1.2 at 1.000 ns
+     - 0 / -3,156
+     - 0
+     - 0 / -7,595
+     - 0
    * - flat timing, setup SS / hold FF (ps)
      - +117.5 / +8.3 (both levels)
      - +54.1 / +8.7 (both levels)
