@@ -199,6 +199,70 @@ and ``make handoff-top`` with both model checks at both corners (0.7 ps as
 written, 1.0 ps with the driver), and ``make mesh-pin-table`` with the
 grade's LEF. The four-state start runs on the RTL, which the grades share.
 
+Second DRC draw
+---------------
+
+A second draw of the grade's top (``signoff run signoff/tsd_top_ghz.toml
+--only drc --seed 2 -j 4``, in the working build, beside the record run)
+ran from 21:33 to 23:30 and passed::
+
+  PASS  drc          3 of 3 items passed, 7030 s
+          note: the deck ran on 442 of the die's 2208 windows; --seed draws others
+
+A clean clone of the landing commit rebuilt the grade's routed DEFs equal to
+the working build's byte for byte (slice SHA-256 3b53ecc8..., top
+0a676b97...), so both draws stand for the commit's layout. With the record
+run's default draw, ``scripts/drc_windows.py`` told 433 and 435 windows
+apart: 263 lie in both draws, 605 were checked by either, and 1,603 of the
+2,208 by neither. By row, the windows checked by neither::
+
+  row 0: columns 0 1 2 4 5 6 8 10 11 12 14 16 17 18 19 20 21 22 24 25 26 28 29 30 31 32 33 34 35 36 37 38 39 40 41 42 43 44 45 46 47
+  row 1: columns 0 1 2 3 4 5 7 10 11 12 13 14 15 16 19 20 21 22 23 24 25 27 28 29 30 31 32 33 34 35 36 37 38 39 40 41 42 43 44 45 46 47
+  row 2: columns 0 1 2 3 4 5 6 7 10 11 13 14 15 16 17 18 19 20 21 22 24 25 26 27 29 30 31 32 33 34 35 36 37 38 39 40 41 42 43 44 45 46 47
+  row 3: columns 0 3 7 8 11 12 13 14 16 17 18 19 20 21 22 23 25 27 28 33 34 35 36 37 39 41 42 43 44 46 47
+  row 4: columns 0 1 3 6 7 8 9 10 11 12 13 14 15 17 18 19 20 21 23 24 26 31 33 34 35 36 37 38 39 40 41 42 43 44 45
+  row 5: columns 0 2 6 7 8 9 10 12 13 14 17 18 20 31 32 33 34 37 38 39 41 44 45 47
+  row 6: columns 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 16 17 18 19 20 29 30 31 32 33 34 35 36 37 38 41 42 43 45 46 47
+  row 7: columns 0 1 3 4 5 6 7 9 10 12 13 14 15 16 17 18 29 30 33 34 36 37 38 39 40 41 42 43 46 47
+  row 8: columns 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 17 18 28 29 30 32 33 34 35 36 38 39 40 41 42 43 46 47
+  row 9: columns 0 1 2 3 4 5 7 8 9 10 12 13 14 15 16 17 18 28 29 32 33 35 36 37 38 39 40 41 42 43 44 45 46 47
+  row 10: columns 0 1 2 3 4 5 6 7 9 11 12 13 14 15 16 17 18 20 28 30 31 33 34 35 36 37 38 40 41 43 46 47
+  row 11: columns 0 1 2 3 4 5 6 7 8 9 10 11 12 13 15 16 17 18 28 29 30 31 32 33 34 35 36 37 38 39 40 41 42 43 44 46 47
+  row 12: columns 0 1 2 3 4 5 6 7 8 9 11 12 13 14 15 16 18 30 31 32 33 34 35 36 37 38 41 42 43 45 46 47
+  row 13: columns 0 1 2 4 5 6 9 10 11 12 13 15 16 17 18 31 32 33 35 37 38 39 40 41 42 43 45 46 47
+  row 14: columns 0 1 3 4 5 6 8 9 10 11 12 13 14 15 17 18 28 29 30 31 33 34 35 36 37 38 39 40 41 42 43 44 45 46 47
+  row 15: columns 0 1 2 3 4 5 6 8 9 10 11 12 13 14 15 16 17 18 19 29 31 32 34 35 36 37 38 39 40 41 42 43 44 46 47
+  row 16: columns 0 1 2 4 5 6 8 9 10 12 13 14 15 16 17 18 29 31 33 35 36 37 38 39 41 42 43 45 46 47
+  row 17: columns 0 1 3 4 5 6 9 10 11 12 13 15 16 17 18 28 29 30 31 33 34 35 36 37 38 39 40 41 42 43 44 45 46 47
+  row 18: columns 0 1 3 4 5 6 7 8 9 10 12 13 14 15 17 18 28 30 31 33 34 35 36 37 38 40 41 42 43 45 46 47
+  row 19: columns 0 1 2 4 5 6 7 8 9 10 11 12 13 14 16 17 18 28 29 30 31 32 33 34 35 36 37 38 39 40 41 42 43 44 46 47
+  row 20: columns 0 2 3 5 6 7 10 11 12 13 14 15 16 17 18 28 29 30 31 32 33 34 35 36 38 39 40 43 44 45 46
+  row 21: columns 0 1 2 3 4 5 6 7 9 10 11 12 13 14 16 17 29 30 31 32 33 34 35 36 37 38 39 40 41 42 43 44 45 46 47
+  row 22: columns 0 1 2 4 5 6 7 9 10 11 12 13 14 15 16 18 28 29 30 31 32 33 34 36 37 38 41 42 43 44 45 46 47
+  row 23: columns 0 1 2 3 4 5 6 7 8 9 11 12 13 14 15 17 30 31 32 33 34 36 37 38 40 41 42 43 45 46 47
+  row 24: columns 0 1 2 3 4 5 6 8 9 10 12 13 16 17 18 19 29 31 32 34 35 37 38 40 41 42 43 45 46 47
+  row 25: columns 0 1 2 3 4 5 6 7 9 10 11 12 13 14 15 16 18 19 28 30 31 32 33 34 35 36 37 38 39 41 42 43 44 45 46 47
+  row 26: columns 0 1 3 4 5 6 8 9 10 13 14 15 16 17 18 30 31 32 33 34 35 37 38 39 40 41 42 43 44 45 46 47
+  row 27: columns 0 1 2 3 4 5 6 8 9 10 11 12 14 15 17 18 29 30 33 35 36 37 38 39 40 41 42 43 44 45 46 47
+  row 28: columns 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 29 30 31 32 35 36 37 38 40 41 42 43 44 45 46 47
+  row 29: columns 0 1 4 5 6 7 8 9 11 12 13 15 16 17 18 29 30 31 33 34 35 36 38 41 42 43 44 46 47
+  row 30: columns 0 1 2 3 4 6 7 8 9 10 11 12 13 14 15 16 17 19 28 29 30 31 33 35 37 39 40 41 42 43 44 45 46
+  row 31: columns 1 2 3 5 6 7 8 9 10 11 12 13 15 16 17 19 21 29 30 31 33 34 35 36 37 38 39 40 42 44 47
+  row 32: columns 0 1 3 4 5 6 8 9 10 11 12 13 14 15 16 21 26 29 30 31 32 33 34 35 36 37 38 39 40 41 42 43 44 46 47
+  row 33: columns 0 1 2 3 4 5 6 7 8 9 11 12 13 14 16 17 18 19 20 21 22 24 25 26 27 28 29 30 31 32 33 35 36 38 40 41 42 43 46 47
+  row 34: columns 0 1 3 4 5 6 7 9 10 11 12 13 14 15 16 17 18 21 22 23 24 25 26 27 28 29 30 33 34 35 37 38 40 41 42 43 44 46 47
+  row 35: columns 0 1 2 3 4 5 6 7 8 9 10 12 13 14 15 16 17 18 21 22 24 29 30 31 32 33 34 35 36 37 38 41 42 43 44 45 46 47
+  row 36: columns 0 1 3 4 5 6 7 8 9 10 11 12 13 17 18 19 21 22 23 24 25 26 29 30 31 32 34 36 37 38 39 40 41 42 43 45 46 47
+  row 37: columns 0 1 2 4 5 6 8 9 10 12 13 14 15 16 17 18 21 22 23 24 26 29 30 32 33 35 36 37 38 39 40 41 42 43 45 46 47
+  row 38: columns 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 21 24 25 29 30 31 32 33 35 36 37 38 39 40 41 42 43 46 47
+  row 39: columns 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 18 19 21 22 25 26 29 30 31 32 33 34 35 36 37 38 40 41 42 43 44 45 46 47
+  row 40: columns 1 2 3 4 5 6 7 8 9 10 11 12 13 14 16 18 19 23 24 26 27 28 29 30 31 32 33 34 35 36 37 38 40 41 42 43 44 46 47
+  row 41: columns 0 1 2 3 4 5 6 8 10 11 12 13 14 15 16 17 18 19 21 22 23 24 25 27 28 29 30 32 34 35 36 37 38 39 40 41 43 44 45 47
+  row 42: columns 0 1 2 3 4 5 6 7 8 9 10 12 13 14 15 16 17 18 22 24 25 26 29 30 31 32 33 34 35 36 37 38 39 40 41 42 43 44 46 47
+  row 43: columns 0 1 4 5 6 7 9 11 12 14 15 16 17 18 19 20 22 23 25 26 28 30 31 32 34 35 36 37 38 39 40 41 42 43 44 45 46 47
+  row 44: columns 0 1 2 3 4 5 6 7 8 9 10 13 14 15 16 18 19 20 23 25 26 27 29 30 31 32 33 35 36 37 38 41 42 43 46 47
+  row 45: columns 0 1 4 5 6 7 8 9 10 11 13 14 15 16 17 18 20 24 27 28 29 30 31 32 33 37 38 39 41 42 43 44 45 46 47
+
 Before and after
 ----------------
 

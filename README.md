@@ -215,9 +215,11 @@ Open or not done:
   fitted estimate lowered the mesh inputs' mean hold error from 3.2 to
   1.2 ps, but single nets still err by 10 ps, because the estimate routes
   them on other layers than the router does (ghz-02-rc).
-- The grade's second DRC draw (`--seed 2`) on the grade's top ran in the
-  working build; the compact top's second draw is release 1.2's, on the
-  same routed DEF. Windows outside both draws stay unchecked.
+- DRC of the grade's top: its record run's draw and a second draw
+  (`--seed 2`) in the working build both passed, 605 of the 2,208 windows
+  checked by either and 1,603 by neither (listed by row in run record
+  ghz-03-layout). The compact top's second draw is release 1.2's, on the
+  same routed DEF.
 - The sign-off DRC draws a fifth of the windows of each die. Each top had
   two draws for release 1.2, the release run's and a `--seed 2` draw beside
   it, and both passed (run record top-18-release): on the compact top 604 of
@@ -290,8 +292,9 @@ separate checks that it counts:
   fail.
 
 CI of the release commit 598fc94 passed in 989 s. With the 1 GHz grade's
-steps, a clean copy of commit 9327b43 with an empty home folder passed 15 of
-15 steps in about 15 minutes, beside the grade's top sign-off run. The
+steps, clean copies with an empty home folder of commit 9327b43 and of
+commit f60ac2c passed 15 of 15 steps in about 15 minutes each, beside other
+runs. The
 function checks and the grade's early sign-off run in the background beside
 the layouts' steps.
 
