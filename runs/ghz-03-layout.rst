@@ -209,7 +209,7 @@ ran from 21:33 to 23:30 and passed::
   PASS  drc          3 of 3 items passed, 7030 s
           note: the deck ran on 442 of the die's 2208 windows; --seed draws others
 
-A clean clone of the landing commit rebuilt the grade's routed DEFs equal to
+A clean clone of b947ecd rebuilt the grade's routed DEFs equal to
 the working build's byte for byte (slice SHA-256 3b53ecc8..., top
 0a676b97...), so both draws stand for the commit's layout. With the record
 run's default draw, ``scripts/drc_windows.py`` told 433 and 435 windows

@@ -35,7 +35,7 @@ released.** The grade `ghz` (`signoff/tsd_slice_ghz.toml`,
 and the compact floorplan (run records ghz-01-retime to ghz-03-layout).
 Record runs of the working build gave SIGNOFF PASS for both, and every
 project check on the grade passed there. Its layouts were built at commit
-cfcedba, and a clean clone of f60ac2c rebuilt the grade's routed DEFs equal
+cfcedba, and a clean clone of b947ecd rebuilt the grade's routed DEFs equal
 to them byte for byte. Release 1.3 (release 1.2 and
 the grade, from one `make signoff RELEASE=--release` of a clean clone) is
 not made yet. This README's figures of the grade come from those runs, and
