@@ -202,10 +202,15 @@ Closed:
 Open or not done:
 
 - Release 1.3 is not made. The grade's sign-off runs are record runs of the
-  working build, not a release run from a clean clone. One `make signoff
-  RELEASE=--release` of the release commit from a clean clone (four
-  sign-off runs, the two tops' one after the other, about four hours), then
-  `make views`, is the next step, with a run record, `runs/runs.csv` and the
+  working build. A `make signoff RELEASE=--release` of b947ecd from a clean
+  clone with an empty home folder ran from 22:58 and was stopped at this
+  landing, before its end: by then every build step had passed (the release
+  1.0, 1.1 and 1.2 checksums among them) and every project check on the
+  three tops, `tsd_slice` and `tsd_slice_ghz` had SIGNOFF PASS under the
+  release bars, and `tsd_top_compact`'s run had passed each check up to its
+  DRC, which was still running; `tsd_top_ghz`'s run had not started. One
+  whole release run of the release commit (about four hours), then `make
+  views`, is the next step, with a run record, `runs/runs.csv` and the
   targets table with a column for the grade.
 - Hold of at least 7.2 ps on the grade's top before detailed routing is not
   met: with the fitted wire estimate the routed top reads 1.5 ps on the
