@@ -213,15 +213,20 @@ for 1 GiB. Low vpn bits below the page size are ignored.
 
 * slice ``= page[2:0] ^ page[5:3] ^ ... ^ page[35:33]`` (XOR of the twelve
   3-bit groups)
-* set index ``= page[7:0] ^ page[15:8] ^ page[23:16] ^ page[31:24] ^ {page[35:32], page[35:32]}``
+* set index ``= page[7:0] ^ page[15:8] ^ page[23:16] ^ page[31:24] ^ {page[35:32], page[35:32]} ^ {page[8], 7'b0}``
 * stored tag ``= page[35:8]``
 
 The page number is recovered from the tag and set index as
-``page[7:0] = set ^ tag[7:0] ^ tag[15:8] ^ tag[23:16] ^ {tag[27:24], tag[27:24]}``.
+``page[7:0] = set ^ tag[7:0] ^ tag[15:8] ^ tag[23:16] ^ {tag[27:24], tag[27:24]} ^ {tag[0], 7'b0}``.
 
-The top four bits enter the set index twice, so that its parity differs from
-that of the slice number. Were every page bit folded once into both, their
-parities would be equal and each slice could use only 128 of its 256 sets.
+Each page bit enters the slice number once, so the XOR of its three bits is
+the parity of the page number, and a bit that enters the set index once adds
+to that index's parity alike. ``page[8]`` (set bits 0 and 7) and
+``page[35:32]`` enter the set index twice. ``page[8]`` varies at every page
+size and in every region, so the slice number and the set index are
+independent whenever ``page[17:0]`` vary: all 2,048 slice and set pairs occur
+for 4 KiB, 2 MiB and 1 GiB pages and among the 4 KiB pages of one 16 TiB
+region (``page[35:32]`` fixed).
 
 Fills, hints and invalidations carry the size of the page mapping, never the
 size of a split TLB entry. A core that holds pieces of a larger mapping is

@@ -52,7 +52,10 @@ module tsd_slice_input_queue (
     endcase
   end
 
-  wire [7:0] set = page[7:0] ^ page[15:8] ^ page[23:16] ^ page[31:24] ^ {page[35:32], page[35:32]};
+  // page[8] and page[35:32] enter twice, so that the slice number and the
+  // set index stay independent at every page size (Page number, slice and
+  // set).
+  wire [7:0] set = page[7:0] ^ page[15:8] ^ page[23:16] ^ page[31:24] ^ {page[35:32], page[35:32]} ^ {page[8], 7'd0};
 
   wire is_fill = opcode == 3'd1;
   wire is_hint = opcode == 3'd2;

@@ -74,7 +74,7 @@ module tsd_slice_multicast (
   wire [15:0] asid = s2_translation[43:28];
   wire [15:0] vmid = s2_translation[59:44];
   wire [1:0]  size = s2_translation[61:60];
-  wire [7:0]  page_low = s2_set ^ page_tag[7:0] ^ page_tag[15:8] ^ page_tag[23:16] ^ {page_tag[27:24], page_tag[27:24]};
+  wire [7:0]  page_low = s2_set ^ page_tag[7:0] ^ page_tag[15:8] ^ page_tag[23:16] ^ {page_tag[27:24], page_tag[27:24]} ^ {page_tag[0], 7'd0};
   wire [35:0] page = {page_tag, page_low};
 
   reg [35:0] vpn;
