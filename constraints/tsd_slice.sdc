@@ -43,14 +43,16 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # SCAN ENABLE
-# Scan enable is a static test control, held low in func and high in shift.
-if {$slice_mode ne "flow"} {
-  set_case_analysis [expr {$slice_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
-} elseif {![info exists ::env(SLICE_VIEWS)]} {
-  # scan_en only switches with the clock at the shift period, where sign-off
-  # times its setup. Against the functional period the flow would buffer and
-  # upsize its tree for nothing. Hold stays timed, and the timing views keep
-  # the setup arcs for the top's shift mode.
+# Scan enable is held low in func. In shift it switches with the clock, so it
+# is timed there like any input, into every scan flop's SE and every clock
+# gate's TE.
+if {$slice_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$slice_mode eq "flow" && ![info exists ::env(SLICE_VIEWS)]} {
+  # Against the functional period the flow would buffer and upsize the
+  # scan_en tree for nothing, since shift times its setup at 10 ns. Hold
+  # stays timed, and the timing views keep the setup arcs for the top's
+  # shift mode.
   set_false_path -setup -from [get_ports scan_en]
 }
 

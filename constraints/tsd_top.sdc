@@ -41,13 +41,14 @@ set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
 # SCAN ENABLE
-# Scan enable is a static test control: held low for capture, high for shift.
-if {$top_mode ne "flow"} {
-  set_case_analysis [expr {$top_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
-} else {
-  # scan_en switches only with the clocks at the shift period, where sign-off
-  # times its setup. Against the functional period the flow would size its
-  # buffer tree for nothing. Its hold stays timed.
+# Scan enable is held low in func. In shift it switches with the clocks, so it
+# is timed there like any input, into every scan flop's SE and every clock
+# gate's TE of both domains (SCAN below).
+if {$top_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$top_mode eq "flow"} {
+  # Against the functional period the flow would size the scan_en tree for
+  # nothing, since shift times its setup at 10 ns. Its hold stays timed.
   set_false_path -setup -from [get_ports scan_en]
 }
 
@@ -133,6 +134,12 @@ set_output_delay {*}$core -max $budget(core_out) $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$fabric -max $budget(core_in) [get_ports {scan_in[72]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[72]}]
+# scan_en also reaches chain 72 and the clock gates of the fabric domain, so it takes the same budget against
+# fab_clk. Its arrival against one clock and capture by the other is no crossing, so those pairs are cut.
+set_input_delay {*}$fabric -max $budget(core_in) -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
+set_false_path -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
 set_output_delay {*}$fabric -max $budget(core_out) [get_ports {scan_out[72]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[72]}]
 
