@@ -149,7 +149,8 @@ Clocks and resets
   with 53.0 ps of skew (``make top-targets``, clean-clone run of the
   release). The top's Liberty includes this latency in its arcs.
 * Scan shift uses the same clock ports at 10 ns. ``scan_en`` is held low in
-  functional mode.
+  functional mode, and in ``shift`` it is timed against both clocks under
+  the 3.0 ns port budget.
 
 .. list-table::
    :header-rows: 1

@@ -837,9 +837,11 @@ global placement. *Interface specification*, Top-level ports, numbers them.
    * - 1 in the top
      - fabric
 
-Chains shift at 100 MHz through the functional clock ports. ``scan_en`` is
-held by case analysis in each mode and drives the test enable of every clock
-gate. A shift simulation through every chain checks the stitching.
+Chains shift at 100 MHz through the functional clock ports. ``scan_en``
+drives the test enable of every clock gate. It is held low by case analysis
+in ``func`` and timed in ``shift`` under the 3.0 ns port budget, into every
+scan flop's SE and every clock gate's TE, at the top against both clocks.
+A shift simulation through every chain checks the stitching.
 
 The top's core domain holds 10,182 flops, against 7,000 in the estimate, so
 its eight chains alone would hold 1,273 each. Chains 0 to 63 therefore end
@@ -950,6 +952,13 @@ RTL changes after freeze:
      - Review finding V5: such a word was served and its credit returned,
        which left the sender with nine credits for eight words once it took
        its start-up credits.
+   * - ``tsd_slice_input_queue``, ``tsd_slice_multicast``
+     - ``page[8]`` enters the set index twice, at bits 0 and 7, and the
+       multicast builder folds ``tag[0]`` into bit 7 of the page's low byte
+       (interface specification, Page number, slice and set).
+     - Bench run ``set_spread``: 2 MiB and 1 GiB pages and the 4 KiB pages
+       of one 16 TiB region reached only 128 of a slice's 256 sets, with
+       about four times the victims of pages spread over all 36 bits.
 
 Slice rate (review finding V2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
