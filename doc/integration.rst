@@ -87,8 +87,10 @@ Ready and reset
   its links are up.
 * While ``dir_ready`` is low the mesh stop holds no request or
   acknowledgment credits and sends nothing on those ports.
-* ``dir_ready`` stays low while the core domain is in reset and for the
-  512-cycle quiet time after it.
+* ``dir_ready`` is low from the edge at which a core-domain reset acts and
+  for the 512-cycle quiet time after the reset ends. A reset that begins in
+  the last edges of the quiet time lets ``dir_ready`` rise, and it falls
+  when the reset acts.
 * Once it sees ``dir_ready`` high, the mesh stop returns its whole multicast
   and completion depth, one credit per cycle. Its buffers must by then hold
   no word from before the reset, which the acknowledgment bound already
@@ -100,6 +102,11 @@ Ready and reset
 * Dropping ``mesh_ready`` resets the directory's core domain (*Interface
   specification*, Resets), so a reset of the mesh stop alone costs the
   directory's record and a start-up flush to every core.
+* The directory acts on a fall of ``mesh_ready`` at the fourth ``core_clk``
+  edge after it, as on ``core_rst_n``. Until then it may still send
+  multicast and completion words and return request and acknowledgment
+  credits. The mesh stop must discard them, since they belong to the state
+  that the reset abandons.
 
 Requesters
 ----------

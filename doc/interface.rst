@@ -150,8 +150,8 @@ registered at the slice boundary.
    * - ``ack_valid``, ``ack_data[31:0]``
      - in
      - acknowledgment link, two records in the acknowledgment record format;
-       the slice field is ignored. No credit: the slice accepts a word every
-       cycle.
+       the slice field and the epoch are ignored. No credit: the slice
+       accepts a word every cycle.
    * - ``cpl_valid``, ``cpl_data[15:0]``
      - out
      - completion link, one completion record
@@ -281,7 +281,8 @@ Multicast word
      - page size (opcode 3); 3 for an unknown size
    * - ``[40:5]``
      - vpn
-     - address bits ``[47:12]`` of the page base (opcode 3)
+     - address bits ``[47:12]`` of the page base (opcode 3, size 0 to 2),
+       or the request's vpn (size 3)
    * - ``[56:41]``
      - asid
      - opcodes 3 and 4
@@ -300,6 +301,8 @@ Multicast word
    * - ``[127:82]``
      - reserved
      -
+
+Fields that the table does not list for an opcode are free.
 
 The acknowledgment tag of a word is ``{epoch, slice, entry}`` (bits
 ``[81:73]``). Each core in the mask acts on the word and then returns one
@@ -328,6 +331,8 @@ Acknowledgment record
      - epoch
    * - ``[15:9]``
      - count of acknowledging cores, 1 to 64; zero marks an empty record
+
+For entries 24 to 31 the slice field is ignored.
 
 The mesh stop merges acknowledgments that carry one tag, so a record can
 count many cores. Both records of one word may carry the same tag; both are
@@ -411,7 +416,8 @@ Each end drives a registered ready signal: ``dir_ready`` from the directory
 and ``mesh_ready`` from the mesh stop. The rules are:
 
 * While its peer's ready is low, a sender holds zero credits and sends
-  nothing, and a receiver returns no credit.
+  nothing, and a receiver returns no credit. The directory keeps this rule
+  from the edge at which a fall of ``mesh_ready`` acts (see Resets).
 * A receiver returns its whole depth, one credit per cycle, starting once it
   sees its peer's ready high.
 * The mesh stop discards every acknowledgment that it holds or receives while
@@ -419,8 +425,10 @@ and ``mesh_ready`` from the mesh stop. The rules are:
 * The directory drops a request word that arrives while ``dir_ready`` is
   low. The word is not served, sends no completion and returns no credit.
 
-``dir_ready`` is low while the core domain is in reset (see Resets) and for
-512 cycles after, the quiet time. The mesh stop must deliver every
+``dir_ready`` is low from the edge at which a core-domain reset acts (see
+Resets) until 512 cycles after the reset ends, the quiet time. When a reset
+begins in the last edges of the quiet time, ``dir_ready`` still rises, and
+it falls when the reset acts. The mesh stop must deliver every
 acknowledgment within 500 cycles of the multicast word that asked for it, so
 acknowledgments from before a reset are discarded in the quiet time.
 
@@ -469,7 +477,8 @@ A fill records its core as a sharer of the translation.
   fill completes with status 2. The victim's holders get an invalidation by
   address of the victim's translation, counted in the fill's reserved pending
   entry. That invalidation completes inside the slice and sends no
-  completion record.
+  completion record. The fill's completion does not wait for the victim's
+  acknowledgments.
 
 A core may use a translation only after its fill has completed and a second
 read of the page table entry finds it unchanged. An invalidation for that
@@ -556,7 +565,8 @@ The acknowledgment router applies up to two records per cycle. A record whose
 epoch is not the current one is dropped and counted in ``ACK_STALE``. A
 slice drops, and counts, a record that names a free or parked entry, or whose
 count would take the entry past the number of cores in its mask; the entry
-then completes. A tracker entry drops and counts such records alike.
+then completes. An entry at or above ``PENDING_ENTRIES`` counts as free. A
+tracker entry drops and counts such records alike.
 
 Tag parity errors
 ~~~~~~~~~~~~~~~~~
@@ -571,7 +581,8 @@ its set makes them invalid, and its multicast word becomes invalidate-all
   which completes inside the slice; a failed way is the fill's victim before
   any pseudo-LRU choice.
 
-Each failed way is counted in the slice's ``PARITY_ERRORS`` register.
+A word whose mask is empty is not sent. Each failed way is counted in the
+slice's ``PARITY_ERRORS`` register, whether or not a word is sent.
 
 Epoch
 -----
@@ -610,10 +621,13 @@ Resets
 The core domain is also reset while ``mesh_ready`` is low, since a reset of
 the mesh stop alone loses acknowledgments and credits. A fall of
 ``mesh_ready`` is handled exactly as an assertion of ``core_rst_n`` that lasts
-until ``mesh_ready`` rises, and at least 16 cycles. At a core-domain reset
-every requester abandons its outstanding fills and invalidations, since
-their completions may be lost. It reissues them with new transaction
-numbers and ignores any completion of an abandoned one.
+until ``mesh_ready`` rises, and at least 16 cycles. The directory acts on a
+fall of ``mesh_ready`` at the fourth ``core_clk`` edge after it, as on
+``core_rst_n``. Until then it may still send words and return credits, which
+the mesh stop discards. At a core-domain reset every requester abandons its
+outstanding fills and invalidations, since their completions may be lost.
+It reissues them with new transaction numbers and ignores any completion of
+an abandoned one.
 
 After the core domain leaves reset:
 
@@ -636,7 +650,10 @@ Each reset is taken through a synchronizer, so inside the directory it ends
 on the third rising edge of its clock after the port rises. The AHB-Lite
 slave and the register crossing are therefore out of reset from the fourth
 rising edge of ``fab_clk`` after ``fab_rst_n`` rises, or the fifth when the
-synchronizer's first stage resolves late.
+synchronizer's first stage resolves late. A reset acts inside at the fourth
+rising edge of its clock after the port falls (the fifth when the first
+stage resolves late). Until then the directory runs on. The slices take the
+core reset one edge later still, since they register it once more.
 
 The master may start a transfer at any edge after ``fab_rst_n`` rises. An
 address phase that comes before the slave is out of reset is taken, and
@@ -664,13 +681,14 @@ The AHB-Lite slave decodes ``ahb_haddr[11:0]`` and takes 32-bit accesses only
 (``ahb_hsize`` 2). Bursts are served beat by beat. ``ahb_hprot`` and
 ``ahb_hmastlock`` are ignored. An access with another size, to an address
 not listed, or to a core-domain register while the core domain is in reset,
-gets the two-cycle ERROR response. Core-domain registers take a wait state
-of about 12 ``fab_clk`` cycles for the crossing. A read of ``RING_CMD``
-returns zero and sends nothing on the ring. A write to a read-only register
-is ignored and ends OKAY. While ``fab_rst_n`` is high, ``ahb_hrdata``
-changes only at the edge that raises ``ahb_hreadyout`` to end a read, and
-holds its value otherwise. While ``fab_rst_n`` is low it is undefined, since
-a read abandoned at the fall may still load it (see Resets).
+is refused with the two-cycle ERROR response, which follows one OKAY wait
+state. A core-domain access under way when the core domain enters reset
+also ends with the ERROR response. A read of ``RING_CMD`` returns zero and
+sends nothing on the ring. A write to a read-only register is ignored and
+ends OKAY. While ``fab_rst_n`` is high, ``ahb_hrdata`` changes only at the
+edge that raises ``ahb_hreadyout`` to end a read, and holds its value
+otherwise. While ``fab_rst_n`` is low it is undefined, since a read
+abandoned at the fall may still load it (see Resets).
 
 .. list-table::
    :header-rows: 1
@@ -713,6 +731,30 @@ a read abandoned at the fall may still load it (see Resets).
      - bit 0 epoch, bit 1 flush done, bit 2 ``dir_ready``, bits ``[11:8]``
        tracker entries in use, bits ``[31:16]`` tracker drops (saturating)
 
+An access that is not refused ends OKAY after these wait states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - ``func`` (``core_clk`` at 850 MHz or 1 GHz)
+     - ``shift``
+   * - ``ID`` or ``STATUS``
+     - 1
+     - 1
+   * - read of a core-domain register, write of a read-only one
+     - 6 to 8
+     - 8 to 11
+   * - write of ``RING_CMD``
+     - 13 to 17
+     - 27 to 30
+
+A core-domain access crosses to ``core_clk`` and back through a handshake.
+The bounds hold when its address phase comes at least three ``fab_clk``
+cycles (six in ``shift``) after the previous core-domain access ended. An
+access that comes sooner first waits for the handshake to return to idle,
+which adds up to three wait states (six in ``shift``).
+
 Configuration ring
 ~~~~~~~~~~~~~~~~~~
 
@@ -738,14 +780,20 @@ set, argument ``0xE001``, and good parity.
      - a slice that matches the address
    * - ``0x01``
      - enumerate
-     - any slice: takes the argument as its address, sets accept, passes the
-       argument plus one
+     - every slice, whatever the word's address, takes the argument's low six
+       bits as its address, sets accept and passes the argument plus one
    * - ``0x10 + r``
      - read register ``r``
      - puts the register into the argument, sets accept
    * - ``0x20 + r``
      - write register ``r``
      - takes the argument, sets accept
+
+A command whose error bit is set, a token that the table does not give, a
+token for a register that the slice lacks, and a write to a read-only
+register pass unchanged, and the slice does not set accept. The error word
+for bad parity or an illegal type keeps bits ``[31:17]`` of the word
+received.
 
 Address 63 matches every slice (a broadcast). Out of reset every slice has
 address 63. Slice registers:
@@ -760,20 +808,26 @@ address 63. Slice registers:
    * - 0
      - ``ACK_DROPS``
      - RO
-     - acknowledgment records dropped by the slice (saturating)
+     - acknowledgment records dropped by the slice (16 bits, saturating at
+       ``0xFFFF``)
    * - 1
      - ``PARITY_ERRORS``
      - RO
-     - failed ways found (saturating)
+     - failed ways found (16 bits, saturating at ``0xFFFF``)
    * - 2
      - ``PENDING_USED``
      - RO
-     - pending entries in use
+     - pending entries that are not free: reserved by a request in S0 to S2,
+       parked, waiting for acknowledgments, or waiting for its completion to
+       leave
    * - 3
      - ``ERROR_INJECT``
      - RW
-     - bit 0: the next tag word written is written with its parity bit
-       inverted, then the bit clears
+     - bit 0: the next tag word written by a fill that takes a way, or by a
+       request that makes a way invalid (the lowest such way), is written
+       with its parity bit inverted, then the bit clears. A fill that hits
+       writes no tag word, and the start-up clear's writes do not take the
+       injection.
 
 RTL freeze
 ----------
