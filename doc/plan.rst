@@ -1001,10 +1001,12 @@ within 3,000 cells of the size check's bar:
 
 Every path across the slice boundary stays registered at both ends, and the
 depths, ports and budgets are as before. Synthesis counts about 90 more
-cells in the top and 120 more in the slice. The bench's ``fill_full`` and
-``inv_only`` runs rose from 1.967 and 1.986 to 2.018 and 1.998 requests per
-cycle. The slice's netlist changes, so both levels are laid out again from
-this RTL.
+cells in the top and 120 more in the slice. The bench's ``inv_only`` run
+rose from 1.986 to 1.998 requests per cycle. The ``fill_full`` run's figure
+divides the request words sent by 2,500 cycles, but counts them until the
+run's last ``PENDING_USED`` read ends, so it is not a rate at the ports,
+which take at most 2.000 requests per cycle. The slice's netlist changes, so
+both levels are laid out again from this RTL.
 
 ECO 1: input buffers at the mesh pins
 -------------------------------------

@@ -57,7 +57,7 @@ records are in `runs/`, and `runs/runs.csv` holds the table of runs.
 | throughput, uniform hashing | at least 1.98 requests per cycle | 2.000 | bench `+test=workload` (sign-off `bench`) |
 | slice rate, each request type alone | one request every two cycles | 0.500 for each of six types | bench `+test=slice_rate` |
 | invalidation latency, no contention | at most 14 cycles | 9 | bench `+test=slice_rate` (the latency cases) |
-| fills into a full directory | reported | 2.018 requests per cycle | bench `+test=fill_full` |
+| fills into a full directory | reported | no rate at the ports, which take at most 2.000 requests per cycle. The bench's `fill_full_requests_per_cycle` divides the request words sent by 2,500 cycles, but counts them until its last `PENDING_USED` read ends, which can be later | bench `+test=fill_full` |
 | invalidations alone | reported | 1.998 requests per cycle | bench `+test=inv_only` |
 | core clock, SS 0.63 V 100 C, 5% OCV | 1.176 ns | slice +136.9 ps; top +128.6 ps and +130.5 ps; flat, both levels +113.6 ps and +117.5 ps | sign-off `slack`; `make top-flat-timing` |
 | hold, all corners | 0 ps (goal 7.2 ps at the top) | slice +8.3 ps (FF); top +8.5 ps (SS) and +14.3 ps; flat +8.3 ps (FF) on both | the same |
