@@ -63,7 +63,9 @@ is kept in the README's results.
      - high
      - Registered ``dir_ready`` and ``mesh_ready``. While its peer is not
        ready a sender holds no credits and sends nothing, and a receiver
-       returns its depth only once it sees its peer ready.
+       returns its depth only once it sees its peer ready. The directory
+       acts on a fall of ``mesh_ready`` at the fourth ``core_clk`` edge, and
+       the mesh stop discards what it sends before then.
      - ``+test=core_reset``, ``+test=mesh_reset``, ``+test=both_resets``
        (releases 0 to 3 cycles apart), model/tsd_messages.m
    * - R5
