@@ -74,6 +74,11 @@ if {$slice_mode ne "shift"} {
   set scan_input_outside 4000
   set output_outside 4000
 }
+# scan_en comes from the top edge through the top's own tree, which the flow
+# does not time for setup, so it takes 5.0 ns outside in shift and may
+# change 200 ps before the mean clock arrival (Partition budgets, Scan shift).
+set scan_enable_outside [expr {$slice_mode eq "shift" ? 5000 : $input_outside}]
+set scan_enable_early -200
 
 # request link
 set_input_delay {*}$outside -max $input_outside [get_ports {req_valid req_data[*]}]
@@ -108,8 +113,9 @@ set_input_delay {*}$outside -max $input_outside [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0 [get_ports core_rst_n]
 
 # scan
-set_input_delay {*}$outside -max $input_outside [get_ports scan_en]
+set_input_delay {*}$outside -max $scan_enable_outside [get_ports scan_en]
+set_input_delay {*}$outside -min $scan_enable_early [get_ports scan_en]
 set_input_delay {*}$outside -max $scan_input_outside [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $output_outside [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

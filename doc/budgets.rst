@@ -37,10 +37,15 @@ Budgets
      - 0 ps
      - 341 ps, clock to pin
    * - ``shift``
-     - every input but ``core_clk``
+     - every input but ``core_clk`` and ``scan_en``
      - 4000 ps
      - 0 ps
      - 10000 - 35 - 4000 = 5965 ps
+   * - ``shift``
+     - ``scan_en``
+     - 5000 ps
+     - -200 ps
+     - 4965 ps
    * - ``shift``
      - every output
      - 4000 ps
@@ -95,7 +100,8 @@ and repeaters are not known until the top is routed.
 Hold
 ----
 
-Both minimum delays are 0. The top guarantees that no input changes before
+Both minimum delays are 0, but for ``scan_en`` (Scan shift below). The top
+guarantees that no input changes before
 the mean clock arrival at the slice's registers, and the slice guarantees
 that no output changes before it. Each level repairs its own hold against
 that line. Flat timing on the nearest and the farthest pair checks the sum.
@@ -121,6 +127,15 @@ In ``shift`` the top's port budget is 3.0 ns each way, and its path between
 a top scan port and a slice pin adds at most about 0.5 ns of spine wire, so
 4.0 ns outside each slice pin covers it. The slice keeps almost 6 ns, which
 its chains never need.
+
+``scan_en`` is timed in ``shift`` alone, and the flow times only its hold,
+so the top's tree from the port on the top edge to the eight slice pins is
+sized for load, not delay. Flat timing of the first layouts with every
+budget at 4.0 ns and 0 ps read its latest arrival at 4,374.5 ps after the
+mean clock arrival (``u_slice6`` of the compact top, SS) and its earliest at
+129.6 ps before it (``u_slice0``, the band nearest the port, SS). The slice
+therefore takes 5.0 ns outside ``scan_en`` and a minimum of -200 ps, which
+leaves it 4,965 ps against the few hundred that its own tree needs.
 
 1 GHz grade
 -----------
@@ -162,7 +177,7 @@ inputs have their own.
      -
      - 190 ps (``scan_out``)
    * - ``shift``
-     - every port
+     - every port but ``scan_en``, as at 850 MHz
      - 4000 ps
      - 5965 ps
      -
