@@ -42,6 +42,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 set_propagated_clock [all_clocks]
 
 set misses 0
+file delete $out/flat_${mode}_${corner}_census.txt
 proc report_line {text} {
   puts "flat_timing: $::mode $::corner $text"
 }
@@ -129,6 +130,9 @@ if {$mode eq "func"} {
   set scan_outside 4000.0
   set inside 5965.0
 }
+# scan_en has budgets of its own (Partition budgets, Scan shift).
+set scan_enable_outside [expr {$mode eq "shift" ? 5000.0 : $outside}]
+set scan_enable_early -200.0
 
 # The slice was closed with minimum delays of 0 in both modes, so an input
 # may change no earlier than the mean arrival (0 ps), and an output's
@@ -151,6 +155,7 @@ proc extreme {pins edge} {
   return $value
 }
 
+set census {}
 foreach index {0 1 2 3 4 5 6 7} {
   set buses {}
   foreach pin [get_pins u_slice$index/*] {
@@ -170,8 +175,10 @@ foreach index {0 1 2 3 4 5 6 7} {
     set hold [worst $pins slack_min]
     if {$late eq "" && $early eq ""} {
       report_line [format "u_slice%d %-10s %-6s untimed" $index $bus $direction]
+      lappend census "u_slice$index/$bus untimed"
       continue
     }
+    lappend census "u_slice$index/$bus timed"
     # A bus timed on one side only has lost a path, which is a miss.
     if {$late eq "" || $early eq ""} {
       incr misses
@@ -183,6 +190,10 @@ foreach index {0 1 2 3 4 5 6 7} {
       set side outside
       set limit [expr {$bus eq "scan_in" ? $scan_outside : $outside}]
       set early_limit $outside_early
+      if {$bus eq "scan_en"} {
+        set limit $scan_enable_outside
+        set early_limit $scan_enable_early
+      }
     } else {
       set side inside
       set limit $inside
@@ -201,6 +212,36 @@ foreach index {0 1 2 3 4 5 6 7} {
       $index $bus $direction $side $used $limit $verdict $early_used $early_limit $early_verdict $setup $hold]
   }
 }
+
+# UNTIMED PORTS
+# A port or slice bus that this mode leaves untimed is no miss here, since the
+# other mode may time it. flat_untimed.py counts those that no mode times. An
+# input with no load is listed as unloaded.
+foreach port [get_ports *] {
+  regsub {\[[0-9]+\]$} [get_full_name $port] {} bus
+  if {$bus in {core_clk fab_clk}} continue
+  set state untimed
+  set net [get_nets -quiet [get_full_name $port]]
+  if {[get_property $port direction] eq "input" && ($net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0)} {
+    set state unloaded
+  }
+  foreach property {slack_max slack_min} {
+    set slack [get_property $port $property]
+    if {$slack ne "" && $slack ne "INF" && $slack ne "-INF"} {
+      set state timed
+    }
+  }
+  if {![info exists port_state($bus)] || $state eq "timed" || $port_state($bus) eq "unloaded"} {
+    set port_state($bus) $state
+  }
+}
+foreach bus [lsort [array names port_state]] {
+  lappend census "port/$bus $port_state($bus)"
+}
+set census_file [open $out/flat_${mode}_${corner}_census.txt w]
+puts $census_file [join $census "\n"]
+close $census_file
+report_line "census of [llength $census] ports and slice buses in $out/flat_${mode}_${corner}_census.txt"
 
 if {$misses} {
   report_line "FAIL, $misses misses"

@@ -50,9 +50,10 @@ top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_FLOW = $(call top_flow,$(TOP_VARIANT))
 
-# The released top is the ECO's database: the hand-off, flat timing, targets and the scan simulation
-# read it. TOP_FINAL_VARIANT=base reads release 1.0's database instead.
-TOP_FINAL_VARIANT ?= eco1
+# The hand-off, flat timing, targets and the scan simulation read the compact top unless
+# TOP_FINAL_VARIANT names another: ghz the 1 GHz grade's, base and eco1 release 1.0's and 1.1's
+# (eco/eco.mk, at the commit that the README names).
+TOP_FINAL_VARIANT ?= compact
 TOP_FINAL_RESULTS = $(TOP_WORK)/results/asap7/tsd_top/$(TOP_FINAL_VARIANT)
 
 # What depends on the outline is kept apart for each: TOP_FINAL_VARIANT=compact names the compact top's
@@ -62,7 +63,7 @@ TOP_FINAL_COMPACT = $(filter compact% ghz%,$(TOP_FINAL_VARIANT))
 TOP_OUTLINE_SUFFIX = $(if $(filter ghz%,$(TOP_FINAL_VARIANT)),_ghz,$(if $(TOP_FINAL_COMPACT),_compact))
 
 .PHONY: top-synth top-floorplan top-place top-ci-early top-timing top-congestion top-ir top-floorplan-image top-placed-image \
-  top-cts top-grt top-route top-final top-flat-timing top-flat-timing-bad-input top-targets top-routed-image top-eco-image top-views top-signoff
+  top-cts top-grt top-route top-final top-flat-timing top-flat-timing-bad-input top-flat-timing-untimed-input top-targets top-routed-image top-eco-image top-views top-signoff
 
 # SYNTHESIS
 # The partitions stay tsd_slice instances, timed by their slow view.
@@ -243,11 +244,35 @@ TOP_FLAT = TOP_FLAT_DIR=$(TOP_FLAT_DIR) TOP_FINAL=$(TOP_FINAL_RESULTS) SLICE_FIN
 
 top-flat-timing:
 	mkdir -p $(TOP_FLAT_DIR)
+	rm -f $(TOP_FLAT_DIR)/flat_*_census.txt
 	status=0; for corner in slow fast; do for mode in func shift; do \
 	  $(TOP_FLAT) TOP_FLAT_CORNER=$$corner TOP_FLAT_MODE=$$mode $(OPENROAD_EXE) -exit -no_init -threads $(TOP_THREADS) \
 	    $(TOP_ROOT)/scripts/flat_timing.tcl > $(TOP_FLAT_DIR)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -h '^flat_timing' $(TOP_FLAT_DIR)/flat_$${mode}_$$corner.log; \
-	done; done; exit $$status
+	done; done; \
+	python3 $(TOP_ROOT)/scripts/flat_untimed.py $(TOP_FLAT_DIR) || status=1; exit $$status
+
+# Seen to fail: shift holds scan_en high by case analysis again, so no mode times it. Both modes at the
+# fast corner are timed, and the census must name scan_en at the top and at every slice as timed in no mode.
+TOP_FLAT_UNTIMED_DIR ?= $(TOP_ROOT)/build/flat_timing_untimed_input
+top-flat-timing-untimed-input:
+	mkdir -p $(TOP_FLAT_UNTIMED_DIR)
+	rm -f $(TOP_FLAT_UNTIMED_DIR)/flat_*_census.txt
+	sed 's/^if {$$top_mode eq "func"} {$$/if {$$top_mode eq "shift"} {\n  set_case_analysis 1 [get_ports scan_en]\n} elseif {$$top_mode eq "func"} {/' \
+	  $(TOP_SDC) > $(TOP_FLAT_UNTIMED_DIR)/tsd_top.sdc
+	! cmp -s $(TOP_SDC) $(TOP_FLAT_UNTIMED_DIR)/tsd_top.sdc
+	for mode in func shift; do for corner in slow fast; do \
+	  if [ $$corner = fast ]; then \
+	    $(TOP_FLAT) TOP_SDC=$(TOP_FLAT_UNTIMED_DIR)/tsd_top.sdc TOP_FLAT_DIR=$(TOP_FLAT_UNTIMED_DIR) TOP_FLAT_CORNER=fast \
+	      TOP_FLAT_MODE=$$mode $(OPENROAD_EXE) -exit -no_init -threads $(TOP_THREADS) $(TOP_ROOT)/scripts/flat_timing.tcl \
+	      > $(TOP_FLAT_UNTIMED_DIR)/flat_$${mode}_fast.log 2>&1 || true; \
+	  else cp $(TOP_FLAT_DIR)/flat_$${mode}_slow_census.txt $(TOP_FLAT_UNTIMED_DIR)/; fi; \
+	done; done
+	! python3 $(TOP_ROOT)/scripts/flat_untimed.py $(TOP_FLAT_UNTIMED_DIR) > $(TOP_FLAT_UNTIMED_DIR)/flat_untimed.log
+	cat $(TOP_FLAT_UNTIMED_DIR)/flat_untimed.log
+	grep -q '^flat_untimed: fast port/scan_en untimed in every mode, MISS$$' $(TOP_FLAT_UNTIMED_DIR)/flat_untimed.log
+	test $$(grep -c '^flat_untimed: fast u_slice[0-7]/scan_en untimed in every mode, MISS$$' \
+	  $(TOP_FLAT_UNTIMED_DIR)/flat_untimed.log) -eq 8
 
 # Seen to fail: the scan inputs' minimum delay at the top is moved 300 ps early, so the slices' scan_in
 # arrive before the mean clock arrival. One session must end in FAIL with an early OVER line.
@@ -303,8 +328,8 @@ top-views: $(TOP_FINAL_RESULTS)/6_final.odb
 	done
 
 # SIGN-OFF
-# The released top, ECO 1 (signoff/tsd_top_eco1.toml). TOP_SIGNOFF_NAME=tsd_top signs off release 1.0's
-# database, the ECO's start.
+# The top that TOP_FINAL_VARIANT names: compact (signoff/tsd_top_compact.toml), ghz or eco1.
+# TOP_SIGNOFF_NAME=tsd_top signs off release 1.0's database, the ECO's start.
 TOP_SIGNOFF_ARGS ?=
 
 top-signoff:
