@@ -146,12 +146,11 @@ signoff:
 
 # HAND-OFF VIEWS
 # GDS, abstract, a timing model a corner, netlist, parasitics, chain order
-# and stand-alone constraints of the slice and of both tops of release 1.2,
-# release 1.1 (ECO 1's database) and the compact top, and of the 1 GHz
-# grade's slice and top, each from its routed database.
+# and stand-alone constraints of the slice and the compact top, and of the
+# 1 GHz grade's slice and top, each from its routed database.
 # Each view's own check runs on every level, and once on a damaged copy of
-# release 1.1's or the slice's, where it must fail. The flat timing of each
-# top comes from make signoff.
+# the compact top's or the slice's, where it must fail. The flat timing of
+# each top comes from make signoff.
 
 # $(call must_fail,TARGET,WORDS): TARGET fails, and its log holds WORDS.
 must_fail = if $(MAKE) -f $(ROOT)/Makefile $(1) > $(BUILD)/handoff-$(1).log 2>&1; then \
@@ -159,11 +158,10 @@ must_fail = if $(MAKE) -f $(ROOT)/Makefile $(1) > $(BUILD)/handoff-$(1).log 2>&1
   grep -q '$(2)' $(BUILD)/handoff-$(1).log || { tail -5 $(BUILD)/handoff-$(1).log; exit 1; }; \
   echo "views: $(1) failed on its damaged input, as it must"
 
-HANDOFF_FOLDERS = tsd_slice tsd_top tsd_top_compact flat_timing flat_timing_compact tsd_slice_ghz tsd_top_ghz flat_timing_ghz
+HANDOFF_FOLDERS = tsd_slice tsd_top_compact flat_timing_compact tsd_slice_ghz tsd_top_ghz flat_timing_ghz
 
 views:
 	$(MAKE) -f $(ROOT)/Makefile handoff-slice
-	$(MAKE) -f $(ROOT)/Makefile handoff-top TOP_FINAL_VARIANT=eco1
 	$(MAKE) -f $(ROOT)/Makefile handoff-top TOP_FINAL_VARIANT=compact
 	$(MAKE) -f $(ROOT)/Makefile handoff-slice SLICE_VARIANT=ghz
 	$(MAKE) -f $(ROOT)/Makefile handoff-top TOP_FINAL_VARIANT=ghz
@@ -176,4 +174,4 @@ views:
 	  test -n "$$(ls -A $$folder 2>/dev/null)" || { echo "views: $(HANDOFF_DIR)/$$folder is missing or empty"; exit 1; }; \
 	done
 	cd $(HANDOFF_DIR) && find $(HANDOFF_FOLDERS) -type f | sort | xargs sha256sum > MANIFEST
-	cd $(HANDOFF_DIR) && ls -l tsd_slice tsd_top tsd_top_compact tsd_slice_ghz tsd_top_ghz
+	cd $(HANDOFF_DIR) && ls -l tsd_slice tsd_top_compact tsd_slice_ghz tsd_top_ghz

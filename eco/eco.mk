@@ -2,6 +2,8 @@ ECO_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 ECO_ROOT := $(abspath $(ECO_DIR)/..)
 
 # ECO 1: INPUT BUFFERS AT THE MESH PINS OF TSD_TOP
+# These targets run at commit beaf435. Later commits change the slice's netlist and the constraints, so
+# the rebuilt DEFs no longer equal the releases'. make signoff and CI do not run them.
 # The start is the routed release 1.0 database, which the base layout rebuilds unchanged (eco-start
 # compares its DEF with release 1.0's). The ECO stage copies it into the eco1 variant, adds the buffers
 # and routes the changed nets (eco1.tcl), and the flow's final report and GDS steps write 6_final.*

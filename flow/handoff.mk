@@ -68,11 +68,10 @@ check-top-model-driven-bad: $(TOP_MODEL_BAD_DIR)/views/tsd_top_fast.lib
 
 # MESH PIN TABLE
 # The table of the integration notes is rebuilt from the hand-off LEF of both tops, whose mesh pins must
-# lie alike from the notch's inner corner, and must equal the committed one. The 1 GHz grade's top is
-# compared too. The bad-input target is
-# expected to fail: it moves req0_valid of release 1.1 from the notch to the die's left edge.
-MESH_PIN_HANDOFFS ?= tsd_top tsd_top_compact tsd_top_ghz
-MESH_PIN_LEF ?= $(HANDOFF_DIR)/tsd_top/tsd_top.lef
+# lie alike from the notch's inner corner, and must equal the committed one. The bad-input target is
+# expected to fail: it moves req0_valid of the compact top from the notch to the die's left edge.
+MESH_PIN_HANDOFFS ?= tsd_top_compact tsd_top_ghz
+MESH_PIN_LEF ?= $(HANDOFF_DIR)/tsd_top_compact/tsd_top.lef
 MESH_PIN_DIR ?= $(HANDOFF_ROOT)/build/mesh_pins
 MESH_PIN_TABLE = python3 $(HANDOFF_ROOT)/scripts/mesh_pin_table.py
 
@@ -190,9 +189,9 @@ check-handoff-sdc-damaged: $(HANDOFF_DIR)/tsd_slice/tsd_slice_func_slow.sdc
 	  HANDOFF_CASE_DIR=$(HANDOFF_SDC_CHECK_DIR)/damaged
 
 # HAND-OFF OF EACH LEVEL
-# handoff-top writes and checks the top that TOP_FINAL_VARIANT names: eco1 is release 1.1 in
-# build/handoff/tsd_top, compact the compact top in build/handoff/tsd_top_compact, ghz the 1 GHz grade's
-# in build/handoff/tsd_top_ghz. handoff-slice with SLICE_VARIANT=ghz writes the grade's slice in
+# handoff-top writes and checks the top that TOP_FINAL_VARIANT names: compact the compact top in
+# build/handoff/tsd_top_compact, ghz the 1 GHz grade's in build/handoff/tsd_top_ghz, eco1 release 1.1 in
+# build/handoff/tsd_top. handoff-slice with SLICE_VARIANT=ghz writes the grade's slice in
 # build/handoff/tsd_slice_ghz.
 .PHONY: handoff-slice handoff-top
 

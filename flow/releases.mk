@@ -1,7 +1,8 @@
 # RELEASE 1.2
 # make rebuilds release 1.2's slice and compact top from the same scripts (make slice-final, make
 # top-final TOP_VARIANT=compact). Their routed DEFs must equal the released ones byte for byte (SHA-256
-# of release 1.2's DEFs, commit 598fc94). A missing DEF fails the comparison.
+# of release 1.2's DEFs, commit 598fc94). A missing DEF fails the comparison. Both run at commit beaf435.
+# Later commits change the slice's netlist and the constraints, so make signoff and CI do not run them.
 RELEASE_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 RELEASE_SLICE_RESULTS = $(SLICE_WORK)/results/asap7/tsd_slice/base
 RELEASE_COMPACT_RESULTS = $(TOP_WORK)/results/asap7/tsd_top/compact

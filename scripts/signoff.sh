@@ -27,12 +27,16 @@ slice_checks() {
   step ${name}_scan_shift make scan-shift-slice SLICE_VARIANT="$variant"
 }
 
-# The project's own checks on one top: ECO 1's (release 1.1's outline), the
-# compact outline's or the 1 GHz grade's, named by its flow variant.
+# The project's own checks on one top: the compact outline's (release 1.2's)
+# or the 1 GHz grade's, named by its flow variant.
 top_checks() {
   local variant=$1
   step top_flat_timing_$variant make top-flat-timing TOP_FINAL_VARIANT="$variant" TOP_THREADS="$check_threads"
-  if [ "$variant" = eco1 ]; then step top_flat_timing_bad_input make top-flat-timing-bad-input; fi
+  if [ "$variant" = compact ]; then
+    step top_flat_timing_bad_input make top-flat-timing-bad-input TOP_FINAL_VARIANT=compact
+    step top_flat_timing_untimed_input make top-flat-timing-untimed-input TOP_FINAL_VARIANT=compact \
+      TOP_THREADS="$check_threads"
+  fi
   step top_scan_shift_$variant make scan-shift-top TOP_FINAL_VARIANT="$variant"
   step top_power_sources_$variant make check-power-sources TOP_VARIANT="$variant"
   step top_spine_wires_$variant make spine-wires TOP_FINAL_VARIANT="$variant"
@@ -52,13 +56,11 @@ build slice_ghz_layout make slice-final SLICE_VARIANT=ghz SLICE_THREADS="$thread
 build slice_ghz_views make slice-views SLICE_VARIANT=ghz SLICE_THREADS="$threads"
 
 # TOPS
-# Three tops are built. Release 1.1's is ECO 1 on the release 1.0 layout,
-# and both of its routed DEFs must equal the releases'. Release 1.2's compact
-# outline is laid out by the flow alone, and its routed DEF and the slice's
-# must equal release 1.2's. The 1 GHz grade's top has the compact outline,
-# its own netlist and the grade's slice. Release 1.1's top is signed off by
-# make top-signoff alone (its last whole run is release 1.2's), since five
-# sign-off runs do not fit one session.
+# Two tops are built, both on the compact outline: release 1.2's with the
+# base grade's slice, and the 1 GHz grade's with its own netlist and the
+# grade's slice. Release 1.1's top (ECO 1 on release 1.0's layout) and the
+# comparisons with the released DEFs rebuild the slice of those releases, so
+# they run at the commit that the README names, not here.
 #
 # A top's sign-off run reads its slice's report (check levels), so it waits
 # for that slice's run. The tops' runs go one after the other: side by side,
@@ -69,25 +71,16 @@ build slice_ghz_views make slice-views SLICE_VARIANT=ghz SLICE_THREADS="$threads
 # drop.
 group slice slice_checks base
 slice_group=$!
-build top_layout make top-final TOP_THREADS="$threads"
-build top_eco_start make eco-start
-build top_eco make eco1 TOP_THREADS="$threads"
-build top_eco_release make eco1-release
 build top_compact_layout make top-final TOP_VARIANT=compact TOP_THREADS="$threads"
-build release_1_2 make release-1.2
-step release_1_2_damaged make release-1.2-damaged
 build top_ghz_layout make top-final TOP_VARIANT=ghz TOP_THREADS="$threads"
 # The tops' shift simulations read one set of cell models, written once here.
 build scan_cells make "$PWD/build/scan/cells.v"
-group top_eco1 top_checks eco1
-eco1_group=$!
 group top_compact top_checks compact
 compact_group=$!
 group top_ghz top_checks ghz
 ghz_group=$!
 step fourstate make fourstate
 collect "$slice_group" slice
-collect "$eco1_group" top_eco1
 collect "$compact_group" top_compact
 collect "$ghz_group" top_ghz
 group slice_ghz slice_checks ghz
