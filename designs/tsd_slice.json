@@ -82,7 +82,7 @@
    "+test=both_resets +verilator+rand+reset+2 +verilator+seed+7",
    "+test=mesh_reset",
    "+test=ordering",
-   "+test=page_size",
+   "+test=set_spread",
    "+test=parity",
    "+test=random +seed=3"
   ],

@@ -82,7 +82,7 @@
    "+test=both_resets +verilator+rand+reset+2 +verilator+seed+7 +period_ns=1.0",
    "+test=mesh_reset +period_ns=1.0",
    "+test=ordering +period_ns=1.0",
-   "+test=page_size +period_ns=1.0",
+   "+test=set_spread +period_ns=1.0",
    "+test=parity +period_ns=1.0",
    "+test=random +seed=3 +period_ns=1.0"
   ],
