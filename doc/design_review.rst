@@ -101,7 +101,8 @@ is kept in the README's results.
      - medium
      - Fills and invalidations carry the size of the page mapping. An
        invalidation of unknown size is broadcast by the tracker.
-     - ``+test=page_size`` (each size and the unknown size)
+     - ``+test=page_size`` (each size and the unknown size), which the
+       bench's list runs at the start of ``+test=set_spread``
    * - R8
      - With 12 um channels the foot was 34 um, which left a 9 um strip above
        a 25 um notch. Its 164 tracks at half density cannot take the 422
