@@ -135,11 +135,14 @@ set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$fabric -max $budget(core_in) [get_ports {scan_in[72]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[72]}]
 # scan_en also reaches chain 72 and the clock gates of the fabric domain, so it takes the same budget against
-# fab_clk. Its arrival against one clock and capture by the other is no crossing, so those pairs are cut.
+# fab_clk. Its arrival against one clock and capture by the other then pairs the clocks through the port,
+# and those pairs are bounded at one shift period, since the tester holds scan_en for at least that long.
 set_input_delay {*}$fabric -max $budget(core_in) -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
-set_false_path -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through [get_ports scan_en] \
+  -to [get_clocks fab_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks fab_clk] -through [get_ports scan_en] \
+  -to [get_clocks core_clk]
 set_output_delay {*}$fabric -max $budget(core_out) [get_ports {scan_out[72]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[72]}]
 
