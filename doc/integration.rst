@@ -8,10 +8,12 @@ acknowledgment port and a completion port, all on ``core_clk``. Configuration
 and status are reached through an AHB-Lite slave on ``fab_clk``. Ports, words
 and registers are specified in *Interface specification*.
 
-The top is delivered in two outlines with the same logic, slices, pins and
-budgets (*Plan*, sections Outline and Compact outline). They differ only in
-the spine between the two columns of slices, so the notch and every mesh pin
-relative to the notch's inner corner are the same in both.
+The top is delivered in the compact outline, at 850 MHz and in the 1 GHz
+grade. Release 1.1's outline has the same pins and budgets and a wider spine
+between the two columns of slices (*Plan*, sections Outline and Compact
+outline), so the notch and every mesh pin relative to the notch's inner
+corner are the same in both. Release 1.1's top is built at commit beaf435,
+before the slice's set index changed.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +22,7 @@ relative to the notch's inner corner are the same in both.
      - die (um)
      - notch inner corner (um)
      - hand-off folder
-   * - release 1.1
+   * - release 1.1 (commit beaf435)
      - 513.216 x 452.52
      - (321.408, 30.24)
      - ``build/handoff/tsd_top``
@@ -28,6 +30,10 @@ relative to the notch's inner corner are the same in both.
      - 472.512 x 452.52
      - (280.704, 30.24)
      - ``build/handoff/tsd_top_compact``
+   * - compact, 1 GHz grade
+     - 472.512 x 452.52
+     - (280.704, 30.24)
+     - ``build/handoff/tsd_top_ghz``
 
 Mesh stop
 ---------
@@ -226,8 +232,10 @@ the spine. The derivation and the pin counts are in *Plan*, Floorplan.
      - 238.236 to 266.268
 
 The table gives every position from the notch's inner corner, so one table
-holds for both outlines. It is generated from both tops' hand-off LEFs, and
-``make mesh-pin-table`` checks it against each of them.
+holds for both outlines. It is generated from the hand-off LEFs of the
+compact top and the grade's top, and ``make mesh-pin-table`` checks it
+against each of them. Release 1.1's LEF gave the same table at commit
+beaf435.
 
 .. include:: mesh_pins.rst
 
@@ -396,12 +404,13 @@ For the mesh stop's owner:
 Hand-off views
 --------------
 
-``make views`` writes the views of the slice and of both tops from their
-routed databases into ``build/handoff``, a folder each, with a ``MANIFEST``
-of their checksums. Release 1.1's top comes from ECO 1's database; its
-pins, outline and abstract are release 1.0's. The compact top has the same
-files in ``build/handoff/tsd_top_compact``, with its own outline and its own
-flat timing in ``build/handoff/flat_timing_compact``.
+``make views`` writes the views of the slice and the compact top, and of the
+1 GHz grade's slice and top, from their routed databases into
+``build/handoff``, a folder each, with a ``MANIFEST`` of their checksums.
+The compact top's files stand in ``build/handoff/tsd_top_compact``, with
+its flat timing in ``build/handoff/flat_timing_compact``. Release 1.1's top
+(``build/handoff/tsd_top``, from ECO 1's database, with release 1.0's pins,
+outline and abstract) is written at commit beaf435.
 
 .. list-table::
    :header-rows: 1
