@@ -112,6 +112,43 @@ foreach pair {{0 1} {2 3} {4 5} {6 7}} {
   report_line [string trimright $line ";"]
 }
 
+# SCAN ENABLES
+# In shift every scan flop's SE and every clock gate's SE (its test enable)
+# must be timed from scan_en on both sides. A pin left untimed is a miss.
+if {$mode eq "shift"} {
+  set enables 0
+  set gates 0
+  set untimed_enables 0
+  set enable_pins {}
+  foreach pin [get_pins -hierarchical */SE] {
+    incr enables
+    if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} {
+      incr gates
+    }
+    if {[get_property $pin slack_max] in {"" INF} || [get_property $pin slack_min] in {"" INF}} {
+      incr untimed_enables
+      continue
+    }
+    lappend enable_pins $pin
+  }
+  if {![llength $enable_pins]} {
+    incr misses
+    report_line [format "scan enables: %d pins (%d of clock gates), %d untimed" $enables $gates $untimed_enables]
+  } else {
+    set enable_setup [worst $enable_pins slack_max]
+    set enable_setup_pin $::worst_pin
+    set enable_hold [worst $enable_pins slack_min]
+    set enable_hold_pin $::worst_pin
+    if {$untimed_enables > 0 || $enable_setup < 0 || $enable_hold < 0} {
+      incr misses
+    }
+    report_line [format "scan enables: %d pins (%d of clock gates), %d untimed, setup %.1f ps, hold %.1f ps" \
+      $enables $gates $untimed_enables $enable_setup $enable_hold]
+    report_checks -path_delay max -to $enable_setup_pin -digits 1 > $out/flat_${mode}_${corner}_scan_enable_setup.rpt
+    report_checks -path_delay min -to $enable_hold_pin -digits 1 > $out/flat_${mode}_${corner}_scan_enable_hold.rpt
+  }
+}
+
 # PARTITION BUDGETS
 # The slices' budgets of the grade (flow/grades.mk), from the mean clock
 # arrival at the registers (here of both levels): outside each input, the

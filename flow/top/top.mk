@@ -253,7 +253,8 @@ top-flat-timing:
 	python3 $(TOP_ROOT)/scripts/flat_untimed.py $(TOP_FLAT_DIR) || status=1; exit $$status
 
 # Seen to fail: shift holds scan_en high by case analysis again, so no mode times it. Both modes at the
-# fast corner are timed, and the census must name scan_en at the top and at every slice as timed in no mode.
+# fast corner are timed, the census must name scan_en at the top and at every slice as timed in no mode,
+# and the shift session must find scan enables left untimed.
 TOP_FLAT_UNTIMED_DIR ?= $(TOP_ROOT)/build/flat_timing_untimed_input
 top-flat-timing-untimed-input:
 	mkdir -p $(TOP_FLAT_UNTIMED_DIR)
@@ -273,6 +274,8 @@ top-flat-timing-untimed-input:
 	grep -q '^flat_untimed: fast port/scan_en untimed in every mode, MISS$$' $(TOP_FLAT_UNTIMED_DIR)/flat_untimed.log
 	test $$(grep -c '^flat_untimed: fast u_slice[0-7]/scan_en untimed in every mode, MISS$$' \
 	  $(TOP_FLAT_UNTIMED_DIR)/flat_untimed.log) -eq 8
+	grep -E '^flat_timing: shift fast scan enables: [0-9]+ pins \([0-9]+ of clock gates\), [1-9][0-9]* untimed' \
+	  $(TOP_FLAT_UNTIMED_DIR)/flat_shift_fast.log
 
 # Seen to fail: the scan inputs' minimum delay at the top is moved 300 ps early, so the slices' scan_in
 # arrive before the mean clock arrival. One session must end in FAIL with an early OVER line.
