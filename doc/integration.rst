@@ -158,9 +158,9 @@ Clocks and resets
        ``core_clk``
 
 * Both clocks enter on the top edge over the spine. The top's tree reaches
-  the registers of both levels 475.7 ps after the ``core_clk`` port at SS,
-  with 53.0 ps of skew (``make top-targets``, clean-clone run of the
-  release). The top's Liberty includes this latency in its arcs.
+  the registers of both levels 467.6 ps after the ``core_clk`` port at SS
+  on the compact top, with 62.6 ps of skew (``make top-targets``, run record
+  top-19-set-index). The top's Liberty includes this latency in its arcs.
 * Scan shift uses the same clock ports at 10 ns. ``scan_en`` is held low in
   functional mode, and in ``shift`` it is timed against both clocks under
   the 3.0 ns port budget.
@@ -308,17 +308,17 @@ the bumps. *Power grid of the top level* derives the grid.
      - measured (worst rail)
    * - ``tsd_top``
      - 1.6%
-     - 1.32% (VDD)
+     - 1.43% (VDD)
    * - ``tsd_slice``
      - 0.4%
      - 0.19%
    * - both
      - 2%
-     - 1.51%
+     - 1.6%
 
-The measured figures come from the sign-off runs of the release's
-clean-clone build (``ir``), at the workload's power (393 mW for the whole
-top at the typical corner).
+The measured figures are the compact top's, from the sign-off runs of run
+record top-19-set-index (``ir``) at the workload's power (394 mW for the
+whole top at the typical corner).
 
 * Nothing above M7 is left free for the chip. M8 and M9 carry the mesh and
   the bumps over the whole outline but the notch, and the top's LEF

@@ -32,3 +32,4 @@ top-18-release,tsd_top,6_final,0.130,0.000,0.014,0,0,7667,"release 1.2: make sig
 ghz-01-retime,tsd_top,6_final,-0.0585,-33.073,0.0083,0,,,"release 1.2's routed slice, compact top and flat design re-timed at 1.000 ns with the grade's settings and nothing else changed: slice -43.4 ps (S1 SRAM loop, S0 set match and accept, clock gates, scan inputs, ring node), top and flat -58.5 ps (hub); no spine link, mesh port or hold miss"
 ghz-02-rc,tsd_top,6_final,,,,,,,"wire estimate fitted per layer against extraction on each level (flow/rc): top hold error of the 200 worst endpoints at global route 17.0 to 10.4 ps worst, mesh inputs' mean 3.2 to 1.2 ps; setup still 15 to 23 ps pessimistic"
 ghz-03-layout,tsd_top,6_final,0.080,0.000,0.014,0,0,7664,"1 GHz grade in the working build: both levels laid out at 1.000 ns (synthesis at the period, fitted wire estimate, budgets 700/800/700 ps, M8 and M9 at 2.0 um, no RTL change); record runs SIGNOFF PASS tsd_slice_ghz (setup +26.3 ps, hold +8.3 ps) and tsd_top_ghz (figures in this row; drop 1.36%, 462 mW); hold of 7.2 ps before detailed routing not met (three attempts)"
+top-19-set-index,tsd_top,6_final,0.148,0.000,0.014,0,0,7669,"set index with page[8] twice (all 256 sets at every page size; bench run set_spread) and scan_en timed in shift at both levels (flat census of untimed ports, scan enable report, slice scan_en budget 5.0 ns / -200 ps); make signoff RECORD=--record from a clean clone of 895508b: SIGNOFF PASS tsd_slice, tsd_slice_ghz, tsd_top_compact (figures in this row) and tsd_top_ghz (+80.6 / +14.4 ps); the 850 MHz slice's own skew 54.1 ps against 50 missed"
