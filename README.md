@@ -252,8 +252,8 @@ separate checks that it counts:
 - each of the project's own checks once on a damaged input, where it must
   fail.
 
-A clean copy of commit b78a807 with an empty home folder passed 15 of 15
-steps in 11 minutes, beside the record run. The function checks and the
+Clean copies with an empty home folder of commit b78a807, beside the record
+run, and of e4ab93a, after it, passed 15 of 15 steps in 11 and 12 minutes. The function checks and the
 grade's early sign-off run in the background beside the layouts' steps.
 
 Other targets:
