@@ -477,8 +477,8 @@ A fill records its core as a sharer of the translation.
   fill completes with status 2. The victim's holders get an invalidation by
   address of the victim's translation, counted in the fill's reserved pending
   entry. That invalidation completes inside the slice and sends no
-  completion record. The fill's completion does not wait for the victim's
-  acknowledgments.
+  completion record. The fill's completion waits neither for the victim's
+  multicast word nor for its acknowledgments.
 
 A core may use a translation only after its fill has completed and a second
 read of the page table entry finds it unchanged. An invalidation for that
@@ -832,6 +832,6 @@ address 63. Slice registers:
 RTL freeze
 ----------
 
-The RTL that this specification describes is frozen at commit 85a7104. The
-outlines at freeze and the rule for later changes are in the plan (section
-RTL freeze and outline).
+The RTL that this specification describes was frozen at commit 85a7104. The
+changes after freeze, the outlines at freeze and the rule for later changes
+are in the plan (section RTL freeze and outline).

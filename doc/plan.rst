@@ -890,8 +890,8 @@ budgets and their derivation are in *Partition budgets*.
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit 85a7104, the last change to rtl/ (the second fold
-of the top page bits into the set index). A later RTL change
+The RTL was frozen at commit 85a7104 (the second fold of the top page bits
+into the set index). A later RTL change
 needs a reason from a report, a review finding or a failing test, and is listed
 here with it.
 
@@ -1072,11 +1072,12 @@ hold slack of at least 7.2 ps, the tolerance of the timing model check.
 1 GHz grade
 -----------
 
-The grade ``ghz`` is release 1.2's design closed with ``core_clk`` at
-1.000 ns: the same RTL, modules, ports, outlines, macro places and pins, and
-the compact top's floorplan. Its levels are ``tsd_slice_ghz`` and
+The grade ``ghz`` is the design of the 850 MHz levels (``tsd_slice``,
+``tsd_top_compact``) closed with ``core_clk`` at 1.000 ns, built from the
+same RTL as they are: the same modules, ports, outlines, macro places and
+pins, and the compact top's floorplan. Its levels are ``tsd_slice_ghz`` and
 ``tsd_top_ghz``, laid out as the flow variant ``ghz`` of each level beside
-release 1.2's variants. ``fab_clk`` stays at 2.5 ns, both clocks run at
+the 850 MHz levels' variants. ``fab_clk`` stays at 2.5 ns, both clocks run at
 10 ns in ``shift``, and the uncertainty stays 35 ps for setup and 8 ps for
 hold.
 
@@ -1112,9 +1113,10 @@ in both grades. The partition budgets are derived in *Partition budgets*,
 section 1 GHz grade. ``scripts/check_grades.py`` holds the sign-off
 configurations to ``flow/grades.mk``. The grade's design files
 (``designs/tsd_top_ghz.json``, ``designs/tsd_slice_ghz.json``) are written
-by ``scripts/grade_designs.py`` from release 1.2's, with ``core_clk`` at
-1.0 ns and ``+period_ns=1.0`` on every bench run, so that activity, power
-and drop are those of 1 GHz.
+by ``scripts/grade_designs.py`` from the 850 MHz levels' (``design.json``,
+``designs/tsd_slice.json``), with ``core_clk`` at 1.0 ns and
+``+period_ns=1.0`` on every bench run, so that activity, power and drop are
+those of 1 GHz.
 
 How it closes
 ~~~~~~~~~~~~~
@@ -1151,5 +1153,6 @@ power document, section 1 GHz grade.
 
 No RTL change is needed, so no spine station is added, the S0 set match and
 accept decision stay in one cycle, and S1 keeps read, compare and write in
-one cycle. The grade's netlists come from the same RTL as release 1.2's, and
-release 1.2's layouts stay as released (``make release-1.2``).
+one cycle. The grade's netlists come from the same RTL as the 850 MHz
+levels'. Release 1.2's layouts stay as released; ``make release-1.2``
+compares them at commit beaf435, as the README says.

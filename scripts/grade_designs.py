@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-"""Write the design files of the 1 GHz grade from release 1.2's.
+"""Write the design files of the 1 GHz grade from the 850 MHz levels'.
 
 designs/tsd_top_ghz.json comes from design.json and designs/tsd_slice_ghz.json from
 designs/tsd_slice.json: the same sources and bench, core_clk at the grade's period, and
 +period_ns at that period on every bench run, so that the workload's activity, power and drop
-are those of 1 GHz (plan, section Derivative: 1 GHz grade). The output files are generated:
+are those of 1 GHz (plan, section 1 GHz grade). The output files are generated:
 edit this script or the base files, never the outputs. --check compares instead of writing
 and fails on a difference.
 """
