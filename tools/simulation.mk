@@ -15,6 +15,19 @@ fourstate:
 	  status=$$?; grep '^FOURSTATE' build/fourstate/fourstate.log; \
 	  test $$status = 0 && grep -q '^FOURSTATE PASS' build/fourstate/fourstate.log
 
+.PHONY: epoch-bench
+
+# The epoch across core-domain resets, with a fabric reset inside some of
+# them, from a four-state start; the sign-off command runs the same bench in
+# Verilator as an extra bench of the top.
+epoch-bench:
+	mkdir -p $(SIM_ROOT)/build/epoch
+	cd $(SIM_ROOT) && { echo tests/models/ICGx1_ASAP7_75t_L.v; echo rtl/model/fakeram_256x64.v; \
+	  grep -hv '^ *#' rtl/slice.f rtl/top.f; echo tests/tsd_epoch_tb.sv; } > build/epoch/files.f
+	cd $(SIM_ROOT) && $(SIM_EXE) sim -f build/epoch/files.f --top tsd_epoch_tb > build/epoch/epoch.log 2>&1; \
+	  status=$$?; grep '^NOTE\|^ERROR\|^BENCH' build/epoch/epoch.log; \
+	  test $$status = 0 && test "$$(grep '^BENCH' build/epoch/epoch.log)" = "BENCH PASS"
+
 .PHONY: scan-shift-slice
 
 # Shift through every chain of the slice's final netlist, with cell models
