@@ -80,7 +80,9 @@ is kept in the README's results.
        reset of both domains (*Interface specification*, Epoch). S6 adds the
        quiet time as the main guard.
      - ``+test=core_reset`` (acknowledgments from before the reset delivered
-       late), model/tsd_messages.m with a reset
+       late), the epoch bench tests/tsd_epoch_tb.sv (``make epoch-bench``:
+       the epoch after core-domain resets alone and with a fabric reset
+       inside), model/tsd_messages.m with a reset
    * - R6
      - A fabric reset clears the held address and data while the core side
        samples them, and a mixed word goes onto the ring with good parity.

@@ -73,6 +73,10 @@ grades_reject_bad_settings() {
 step configurations validate_configurations
 step configurations_bad_input grades_reject_bad_settings
 
+# The epoch across core-domain resets from a four-state start; the sign-off
+# command's coverage and mutants checks run the same bench in Verilator.
+step epoch make epoch-bench
+
 # FUNCTION
 # The function checks read the RTL and the benches alone, so they run beside the layouts' steps.
 group function step function make ci-function

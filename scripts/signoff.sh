@@ -80,6 +80,7 @@ compact_group=$!
 group top_ghz top_checks ghz
 ghz_group=$!
 step fourstate make fourstate
+step epoch make epoch-bench
 collect "$slice_group" slice
 collect "$compact_group" top_compact
 collect "$ghz_group" top_ghz

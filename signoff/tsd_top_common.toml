@@ -17,6 +17,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched in the layout"
 
+# The epoch across core-domain resets with a fabric reset inside them
+[[extra_bench]]
+top = "tsd_epoch_tb"
+files = ["tests/tsd_epoch_tb.sv"]
+plusargs = ["+test=epoch", "+test=epoch +verilator+rand+reset+2 +verilator+seed+11"]
+timescale = "1ns/1ps"
+
 # Own checks, each seen to fail on a planted fault
 [[fault]]
 patch = "tests/faults/fourstate_dir_ready.patch"
@@ -27,6 +34,11 @@ says = "FOURSTATE FAIL"
 patch = "tests/faults/fourstate_hreadyout.patch"
 command = "make fourstate"
 says = "FOURSTATE FAIL"
+
+[[fault]]
+patch = "tests/faults/epoch_fabric_level.patch"
+command = "make epoch-bench"
+says = "BENCH FAIL"
 
 # STRUCTURE
 [[allow]]

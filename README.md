@@ -159,7 +159,17 @@ Closed:
   report, flat timing (`make top-flat-timing-bad-input`, `make
   top-flat-timing-untimed-input`), the spine wire count (`make
   spine-wires-bad-input`), the targets scripts and the checks of the
-  hand-off views.
+  hand-off views;
+- the epoch bench (`tests/tsd_epoch_tb.sv`, `make epoch-bench`), written
+  after the record run: it checks the epoch at the ports after core-domain
+  resets from `core_rst_n` and from `mesh_ready`, and sets a fabric reset
+  that ends more than 20 core cycles before the core-domain reset inside
+  four of them, from either epoch. The locked bench released the fabric
+  reset within three cycles of the core reset, so an epoch register that
+  read the fabric reset level only after the core reset passed it. That
+  fault is planted as a `[[fault]]` of the top (`signoff run --only faults`
+  passed, 3 of 3), and with it the epoch bench fails in the simulator and
+  in the sign-off command's `coverage` and `mutants` checks.
 
 Open or not done:
 
@@ -237,7 +247,13 @@ separate checks that it counts:
   `scripts/grade_designs.py`, and the grade settings of the sign-off modes
   against `flow/grades.mk` (`scripts/check_grades.py`);
 - the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants`
-  checks of `tsd_top`, and `lock` and `design` of `tsd_slice`;
+  checks of `tsd_top`, and `lock` and `design` of `tsd_slice`. The bench in
+  `tb/` is the specification's locked copy, which `lock` compares; the
+  epoch bench (`tests/tsd_epoch_tb.sv`) runs in `coverage` and `mutants` as
+  an extra bench of the top, and not at a release;
+- the epoch bench from a four-state start (`make epoch-bench`): the epoch in
+  the start-up flush word and in `DIR_STATUS` after core-domain resets from
+  `core_rst_n` and from `mesh_ready`, alone and with a fabric reset inside;
 - the slice's flow through global placement, which fails on an unconstrained
   endpoint, a constraint that matches nothing, an illegal macro or an
   unconnected supply;
@@ -262,6 +278,7 @@ Other targets:
 |---|---|
 | `make model` | the two Murphi protocol models (needs the Debian package `rumur`) |
 | `make fourstate` | the whole design from an unknown start through both resets; no control output may be unknown |
+| `make epoch-bench` | the epoch at the ports across eleven core-domain resets, with a fabric reset inside four of them, from an unknown start |
 | `make scan-shift-slice` | shifts random bits through every chain of the routed slice |
 | `make scan-shift-top` | the same through all 73 chains of a routed top (`TOP_FINAL_VARIANT=compact` for the compact one), with the slices' netlists |
 | `make top-flat-timing` | flat timing of both levels' routed netlists and parasitics, each mode and corner, against every slice's budgets on both sides, the scan enables in `shift`, and a census of the ports and slice buses that fails on any that no mode times (`TOP_FINAL_VARIANT=ghz` for the grade's top) |
