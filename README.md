@@ -168,8 +168,10 @@ Closed:
   reset within three cycles of the core reset, so an epoch register that
   read the fabric reset level only after the core reset passed it. That
   fault is planted as a `[[fault]]` of the top (`signoff run --only faults`
-  passed, 3 of 3), and with it the epoch bench fails in the simulator and
-  in the sign-off command's `coverage` and `mutants` checks.
+  at f8c1609 passed, 3 of 3), and with it the epoch bench fails in the
+  simulator and in the sign-off command's `coverage` and `mutants` checks.
+  The full sign-off run has not yet run the new fault, and the `gatesim`
+  check has not been run since the epoch bench was added.
 
 Open or not done:
 
@@ -268,9 +270,11 @@ separate checks that it counts:
 - each of the project's own checks once on a damaged input, where it must
   fail.
 
-Clean copies with an empty home folder of commit b78a807, beside the record
-run, and of e4ab93a, after it, passed 15 of 15 steps in 11 and 12 minutes. The function checks and the
-grade's early sign-off run in the background beside the layouts' steps.
+A clean copy of commit f8c1609 with an empty home folder and an empty build
+folder passed 16 of 16 steps in 19 minutes. Earlier, clean copies of
+b78a807, beside the record run, and of e4ab93a passed the 15 steps that CI
+had before the epoch bench. The function checks and the grade's early
+sign-off run in the background beside the layouts' steps.
 
 Other targets:
 
